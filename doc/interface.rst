@@ -1,0 +1,703 @@
+Ackee-DIR interface specification
+==================================
+
+The slice sits between the CXL.mem transaction layer of the four heads and the
+DRAM scheduler of its channel pair. Host requests come in already decoded, one
+header a cycle, and leave toward the DRAM scheduler tagged with the tracker's
+lookup result. Device agents ask for permission to read a line, and the slice
+grants it once no host owns the line. When a line must be taken back from a
+head, the slice sends that head a BISnpInv and waits for its BIRsp. This page
+gives everything that can be seen at the ports and registers, so that the slice
+can be verified from it alone.
+
+Every port is registered at the block edge. All times are in cycles of the
+port's clock. A transfer on a valid/ready port happens in a cycle in which both
+valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``host_req_valid``
+     - in
+     - 1
+     - clk
+     - a host header is offered
+   * - ``host_req_hdr``
+     - in
+     - 96
+     - clk
+     - host header (M2S Req or RwD)
+   * - ``host_req_ready``
+     - out
+     - 1
+     - clk
+     - a Req-class header transfers
+   * - ``host_rwd_ready``
+     - out
+     - 1
+     - clk
+     - an RwD-class header transfers
+   * - ``dram_req_valid``
+     - out
+     - 1
+     - clk
+     - a DRAM-side header is offered
+   * - ``dram_req_hdr``
+     - out
+     - 104
+     - clk
+     - host header and lookup result
+   * - ``dram_req_ready``
+     - in
+     - 1
+     - clk
+     - the DRAM scheduler takes the header
+   * - ``dev_req_valid``
+     - in
+     - 1
+     - clk
+     - a device read is offered
+   * - ``dev_req_hdr``
+     - in
+     - 64
+     - clk
+     - device read header
+   * - ``dev_req_ready``
+     - out
+     - 1
+     - clk
+     - the device read transfers
+   * - ``dev_gnt_valid``
+     - out
+     - 1
+     - clk
+     - a device read is granted, one cycle
+   * - ``dev_gnt_tag``
+     - out
+     - 16
+     - clk
+     - tag of the granted read
+   * - ``snp{h}_valid``
+     - out
+     - 1
+     - clk
+     - BISnp to head h, one cycle a message
+   * - ``snp{h}_msg``
+     - out
+     - 72
+     - clk
+     - BISnp message
+   * - ``snp{h}_credit``
+     - in
+     - 1
+     - clk
+     - one snoop credit returned by head h
+   * - ``rsp{h}_valid``
+     - in
+     - 1
+     - clk
+     - BIRsp from head h, one cycle a message
+   * - ``rsp{h}_msg``
+     - in
+     - 24
+     - clk
+     - BIRsp message
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - register access, one cycle
+   * - ``reg_we``
+     - in
+     - 1
+     - clk_reg
+     - write when high
+   * - ``reg_addr``
+     - in
+     - 16
+     - clk_reg
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - access done, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, low in functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - chains 0 to 15 on ``clk``, chain 16 on ``clk_reg``
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - chain outputs
+
+``h`` is the head number, 0 to 3. The snoop and response ports of head h carry
+only that head's messages.
+
+Addresses
+---------
+
+A line is 64 bytes, so the 46-bit device address gives a 40-bit line address
+``L[39:0]``. The slice uses it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - ``L[1:0]``
+     - slice select, fixed for the slice and not stored (``CTRL.SLICE_ID``)
+   * - ``L[5:2]``
+     - bank, 0 to 15
+   * - ``L[13:6]``
+     - set within the bank, 0 to 255
+   * - ``L[39:14]``
+     - 26-bit tag
+
+The slice does not check ``L[1:0]``. The transaction layer routes by them. In a
+BISnp the slice writes ``CTRL.SLICE_ID`` there. Two requests are "to the same
+line" when ``L[39:2]`` is equal.
+
+Host header
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[3:0]``
+     - opcode
+     - see below; bit 3 gives the class
+   * - ``[5:4]``
+     - head
+     - the head that sent the request
+   * - ``[7:6]``
+     - meta_field
+     - 0 is Meta0-State, 3 is No-Op
+   * - ``[9:8]``
+     - meta_value
+     - 0 is I, 2 is A, 3 is S
+   * - ``[12:10]``
+     - snp_type
+     - carried, not read
+   * - ``[28:13]``
+     - tag
+     - CXL.mem tag, carried
+   * - ``[68:29]``
+     - line
+     - line address ``L[39:0]``
+   * - ``[95:69]``
+     - other
+     - LD-ID, traffic class and reserved bits, carried
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Class
+     - Tracker action
+   * - 0
+     - MemRd
+     - Req
+     - read
+   * - 1
+     - MemRdData
+     - Req
+     - read
+   * - 2
+     - MemInv
+     - Req
+     - read
+   * - 3
+     - MemInvNT
+     - Req
+     - read
+   * - 4
+     - MemClnEvct
+     - Req
+     - release
+   * - 5
+     - MemSpecRd
+     - Req
+     - lookup only
+   * - 6, 7
+     - reserved
+     - Req
+     - lookup only, counted in ``ERR_OPCODE``
+   * - 8
+     - MemWr
+     - RwD
+     - write
+   * - 9
+     - MemWrPtl
+     - RwD
+     - write
+   * - 10
+     - BIConflict
+     - RwD
+     - lookup only
+   * - 11 to 15
+     - reserved
+     - RwD
+     - lookup only, counted in ``ERR_OPCODE``
+
+A read takes ownership when ``meta_field`` is 0 and ``meta_value`` is 2 (A).
+A write releases ownership when ``meta_field`` is 0 and ``meta_value`` is 0 (I).
+
+The host port carries both classes on one set of wires. A header with opcode bit
+3 low transfers when ``host_req_valid`` and ``host_req_ready`` are high; one
+with bit 3 high transfers when ``host_req_valid`` and ``host_rwd_ready`` are
+high. While a header waits, the transaction layer may replace it with another,
+of either class. Req and RwD headers are not ordered against each other, as on
+the CXL link.
+
+DRAM-side header
+----------------
+
+Every host header that transfers leaves on the DRAM side exactly once, as
+``dram_req_hdr[95:0]`` unchanged, with the lookup result in ``[103:96]``. A
+BIConflict leaves in the same way. The DRAM scheduler returns its BIConflictAck
+behind every completion for that line that it has already been given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 96
+     - hit
+     - the line was owned by some head at the lookup
+   * - 98:97
+     - owner
+     - that head (0 when ``hit`` is low)
+   * - 99
+     - alloc
+     - the line is now owned by the requesting head
+   * - 100
+     - release
+     - the requester's ownership was removed
+   * - 101
+     - victim
+     - another line of the set was recalled to make room
+   * - 102
+     - replay
+     - the header waited in the hold queue before this lookup
+   * - 103
+     - error
+     - a parity error was found in the set, or the opcode is reserved
+
+``dram_req_valid`` stays high, with the header unchanged, until
+``dram_req_ready`` is high.
+
+Device read and grant
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``dev_req_hdr[39:0]``
+     - line address ``L[39:0]``
+   * - ``dev_req_hdr[55:40]``
+     - tag, returned on ``dev_gnt_tag``
+   * - ``dev_req_hdr[63:56]``
+     - reserved, not read
+
+A device read transfers when ``dev_req_valid`` and ``dev_req_ready`` are high.
+The slice answers each one with exactly one grant, ``dev_gnt_valid`` high for
+one cycle with its tag. Grants need not come in request order. A device read
+never changes the tracker.
+
+Tracker behaviour
+-----------------
+
+The tracker holds, for each line, at most one owning head. Requests to one line
+are looked up one after another in their bank, in the order in which they pass
+the slice's recall check (an internal point a fixed number of cycles behind the
+port). For a host request from head ``h`` to line ``X``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action
+     - X owned by h
+     - X owned by g, not h
+     - X not owned
+   * - read, taking ownership
+     - no change
+     - recall X from g, hold
+     - allocate X to h
+   * - read, not taking ownership
+     - release
+     - recall X from g, hold
+     - no change
+   * - release (MemClnEvct)
+     - release
+     - no change
+     - no change
+   * - write, releasing
+     - release
+     - no change
+     - no change
+   * - write, not releasing
+     - no change
+     - no change
+     - no change
+   * - lookup only
+     - no change
+     - no change
+     - no change
+
+"Hold" means that the header waits in the slice and is looked up again (a
+replay) once the recall has completed. A held header does not leave on the DRAM
+side until its replay, and its ``replay`` bit is then set.
+
+A device read of ``X`` that finds it owned by a head recalls it and waits. When
+``X`` is not owned, the read is granted, but never while a MemWr or MemWrPtl to
+``X`` that transferred at the host port two or more cycles earlier is still
+waiting to leave on the DRAM side.
+
+Allocation
+~~~~~~~~~~
+
+Each set has four ways. An allocation takes an unowned way when there is one.
+Otherwise it takes a victim among the ways whose owning head has a free recall
+entry, recalls the victim line from its owner, and proceeds (the ``victim`` bit
+is set). When no way qualifies, the request is held until a recall entry of any
+head frees, and is then replayed. The replacement order among the ways is not
+specified.
+
+Recalls
+~~~~~~~
+
+A recall of line ``X`` from head ``g`` sends one BISnpInv for ``X`` to head
+``g``, and from then on ``X`` is owned by no head. The recall is complete when
+head ``g`` answers with BIRspI. Each head has ``RECALL_DEPTH`` recall entries,
+and the entry's number is the BISnp's BITag.
+
+While a recall of ``X`` is outstanding, every Req-class header to ``X`` and
+every device read of ``X`` waits, whenever it arrived, including headers
+already inside the slice when the recall was created. RwD headers (MemWr,
+MemWrPtl, BIConflict) never wait, so a BIConflict to ``X`` overtakes the
+Req-class headers held on ``X``, but not those that have already left toward
+the DRAM side or that will leave ahead of it. A head must send its BIRsp only
+after its writeback of the line, if any, has completed.
+
+When the BIRspI comes, the device reads held on ``X`` are looked up again
+first, then the held host headers, in the order in which they arrived. Because
+the device reads go first, a device read waits for at most two recalls of its
+line. A new request to ``X`` that arrives while the held ones are being replayed
+joins behind them.
+
+Order
+~~~~~
+
+* Two Req-class headers to one line from any heads leave on the DRAM side in
+  the order in which they transferred.
+* Two RwD headers to one line leave in the order in which they transferred.
+* Between the classes, and between different lines, the order is free.
+* A device read may be granted before or after a host header to its line that
+  transferred at about the same time; the rules above bound only reads of
+  lines owned before the device read transferred, and pending writes.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With addresses spread evenly over banks and no recalls, the slice takes one
+host header and one device read in every cycle. An uncontended host header
+leaves on the DRAM side 7 cycles after it transferred (the requirements allow
+8), and an uncontended device read is granted 7 cycles after it transferred.
+
+Snoops and responses
+--------------------
+
+BISnp
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[3:0]``
+     - opcode
+     - 2, BISnpInv (every recall uses it)
+   * - ``[15:4]``
+     - BITag
+     - ``{5'b0, SLICE_ID[1:0], entry[4:0]}``
+   * - ``[55:16]``
+     - line
+     - ``L[39:0]`` with ``L[1:0] = SLICE_ID``
+   * - ``[71:56]``
+     - reserved
+     - 0
+
+Credits
+~~~~~~~
+
+Each head starts with 4 snoop credits for this slice after ``rst_n``, on both
+sides. The slice sends a BISnp to a head only while it holds a credit for it,
+and each BISnp uses one. The head returns a credit with a one-cycle pulse on
+``snp{h}_credit`` once it has taken the BISnp out of its buffer. A head must not
+pulse a credit that no BISnp has used. A pulse that would take the count above
+4 is dropped and counted in ``ERR_CREDIT``. BISnps to one head leave in the
+order in which their recalls were created.
+
+BIRsp
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[3:0]``
+     - opcode: 0 BIRspI, 1 BIRspS, 2 BIRspE, 4 to 6 the block forms
+   * - ``[15:4]``
+     - BITag
+   * - ``[23:16]``
+     - reserved, not read
+
+Responses have no ready. A response is checked in this order, and the first
+rule that matches decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - BITag bits 11 to 7 not zero, bits 6 to 5 not ``SLICE_ID``, entry at or
+       above ``RECALL_DEPTH``, or entry free
+     - dropped, ``ERR_RSP_STRAY``
+   * - entry's BISnp has not left yet
+     - dropped, ``ERR_RSP_EARLY``
+   * - entry has already had its BIRspI
+     - dropped, ``ERR_RSP_DUP``
+   * - opcode other than BIRspI
+     - dropped, ``ERR_RSP_STATE``; the recall stays outstanding
+   * - BIRspI
+     - the recall completes
+
+An entry frees once its BISnp has left, its BIRspI has come and every request
+held on it has been looked up again. Only then can its number be used again.
+
+Register port
+-------------
+
+An access starts with ``reg_req`` high for one ``clk_reg`` cycle, with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. The slice
+answers with ``reg_ack`` high for one cycle, and ``reg_rdata`` valid in that
+cycle for a read. The next access may start in the cycle after ``reg_ack``. A
+``reg_req`` while an access is in progress is ignored. Accesses to the
+configuration and sensor registers are acknowledged in the next cycle. Reads
+of the status and error registers take a fresh copy from the core and are
+acknowledged within 16 ``clk_reg`` cycles, or, while ``rst_n`` is asserted or
+the core is initializing, once the core has come out of reset. Unmapped
+addresses read 0 and ignore writes. Every register is 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x4143_4B01``
+     - identification
+   * - ``0x0004``
+     - ``PARAMS``
+     - RO
+     -
+     - ``[7:0]`` RECALL_DEPTH, ``[15:8]`` hold queue entries (16), ``[23:16]``
+       device hold entries (8), ``[31:24]`` snoop credits a head (4)
+   * - ``0x0008``
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[1:0]`` SLICE_ID, ``[4]`` PARITY_INJECT
+   * - ``0x000C``
+     - ``STATUS``
+     - RO, core
+     -
+     - ``[0]`` core ready, ``[1]`` initialization walk running
+   * - ``0x0010``
+     - ``ERR_PARITY``
+     - RO, core
+     - 0
+     - tracker lookups that found a parity error
+   * - ``0x0014``
+     - ``ERR_RSP_STRAY``
+     - RO, core
+     - 0
+     - stray BIRsps
+   * - ``0x0018``
+     - ``ERR_RSP_EARLY``
+     - RO, core
+     - 0
+     - BIRsps before their BISnp left
+   * - ``0x001C``
+     - ``ERR_RSP_DUP``
+     - RO, core
+     - 0
+     - second BIRspI to one recall
+   * - ``0x0020``
+     - ``ERR_RSP_STATE``
+     - RO, core
+     - 0
+     - BIRsps other than BIRspI to an outstanding recall
+   * - ``0x0024``
+     - ``ERR_CREDIT``
+     - RO, core
+     - 0
+     - snoop credits above the limit
+   * - ``0x0028``
+     - ``ERR_OPCODE``
+     - RO, core
+     - 0
+     - host headers with a reserved opcode
+   * - ``0x0040``
+     - ``SENSOR_SEL``
+     - RW
+     - 0
+     - ``[3:0]`` sensor channel
+   * - ``0x0044``
+     - ``SENSOR_CODE``
+     - RO
+     - 0
+     - ``[11:0]`` last code, ``[16]`` a code has come since ``SENSOR_SEL`` was
+       written
+
+Each error counter is 16 bits in ``[15:0]`` and stops at ``0xFFFF``. Only
+``rst_n`` clears the error counters. All error counters count per event, and
+for all four heads together.
+
+While ``CTRL.PARITY_INJECT`` is set, every tracker row that is written stores
+the wrong parity in each of its four entries. A later lookup of that set finds
+the error, counts it once, treats the bad entries as unowned and sets the
+``error`` bit of its DRAM-side result. The bad entries are rewritten with good
+parity by the next write of the row while the bit is clear.
+
+The configuration (``CTRL``) lives in the register block. The register block
+sends the whole of it into the core again and again, one copy about every 10
+``clk_reg`` cycles, so a write reaches the core within 40 ``clk_reg`` cycles
+and the core's copy is never older than that.
+
+Thermal sensor
+--------------
+
+The sensor converts the channel in ``SENSOR_SEL`` and delivers a 12-bit code
+with a one-cycle ``valid`` on ``clk_reg``. The slice keeps the last code in
+``SENSOR_CODE`` and sets bit 16 when one comes. A write to ``SENSOR_SEL`` clears
+bit 16.
+
+Resets
+------
+
+Both resets are asynchronous at the ports. The slice synchronizes both their
+assertion and their release with two flip-flops, so every register sees the
+reset at a clock edge. The clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - everything on ``clk``: pipeline, hold queues, recall tables, snoop
+       queues and credits, error counters, the core's copy of the
+       configuration, and then the tracker by the initialization walk
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - the register block and sensor interface; ``CTRL`` and ``SENSOR_SEL``
+       return to 0
+
+While ``rst_n`` or the initialization walk holds the core,
+``host_req_ready``, ``host_rwd_ready`` and ``dev_req_ready`` are low, no snoop,
+DRAM-side header or grant is sent, and BIRsps and credit pulses are ignored.
+After ``rst_n`` ends, the banks clear their 256 rows, and the core waits for a
+full copy of the configuration. The readies rise after both, about 260 ``clk``
+cycles after ``rst_n`` rises when ``clk_reg`` is running and not in reset.
+While ``rst_reg_n`` alone is asserted, the core keeps working with its last
+copy of the configuration, and takes the defaults once the register block comes
+out of reset.
+
+``rst_n`` clears state that the heads share, so it must be asserted together
+with the CXL.mem transaction layer and the links of all four heads: recall
+numbers, BITags and credits restart. BIRsps and credit pulses that arrive after
+``rst_n`` for messages from before it are counted as errors and dropped.
+
+While ``rst_reg_n`` is asserted, ``reg_ack`` stays low and requests are
+ignored. A register access that is in progress when ``rst_n`` is asserted
+completes after the core leaves reset; its counter values are then those after
+the reset.
+
+Test
+----
+
+Scan uses muxed-D flip-flops, with separate chains for ``clk`` (chains 0 to 15)
+and ``clk_reg`` (chain 16). ``scan_en`` selects shift and enables every clock
+gate. ``test_mode`` bypasses the reset synchronizers, so that the reset ports
+drive the resets directly during test. In functional mode both are low. In the
+RTL the scan outputs are tied low and the chains are added in layout.

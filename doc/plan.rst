@@ -1,0 +1,259 @@
+Ackee-DIR slice plan
+====================
+
+Ackee-DIR is one of the four tracker slices of a four-headed CXL 3 Type 3
+memory expander. It records which lines a host holds with ownership (meta
+state A), so that reads from the device's own agents go straight to DRAM when
+no host owns the line, and wait behind a back-invalidate snoop when one does.
+The behaviour at the ports is in the interface specification. This page is the
+design: the pipeline, the units, the memories, the clocks and the floorplan.
+
+The slice is one flat level, ``ackee_dir``, with a 1.0 GHz core clock ``clk``
+and a 100 MHz register clock ``clk_reg``. Its size is set by ``RECALL_DEPTH``,
+the recall entries of each head.
+
+Pipeline
+--------
+
+A host header goes through seven stages, and a device read through the same
+seven with its own ports at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Work
+   * - 0
+     - ``host_ingress``, ``device_port``
+     - edge register, class decode, readies, hold-space reservation
+   * - 1
+     - ``recall_check``, ``hold_queue``
+     - line against every recall entry and every held header, bank select,
+       reorder-buffer slot
+   * - 2
+     - ``bank_dispatch``
+     - bank queues, issue to the bank, register at the bank
+   * - 3
+     - ``tracker_bank``
+     - address, write and forwarding mux in front of the macro
+   * - 4
+     - ``tracker_bank``
+     - parity, four-way compare, victim, new row, result
+   * - 5
+     - ``result_merge``, ``recall_table``, ``hold_queue``, ``device_port``
+     - result back at the hub: recall created, header held or completed
+   * - 6
+     - ``result_merge``, ``device_port``
+     - DRAM-side output register, grant register
+
+A header that transfers in cycle ``c`` is in the stage-0 register in cycle
+``c+1`` and in the DRAM-side output register in cycle ``c+7``, which is the
+7-cycle latency of the interface specification. The macro's own input
+register is the stage-3 boundary.
+
+The host path and the device path each pass stage 1 once a cycle. A replay
+from the hold queue uses the host path and a device replay the device path, and
+both go through the recall check like new requests. Stage 2 issues at most one
+host-path access and one device-path access a cycle, to different banks, so at
+most two accesses reach stage 4 in a cycle, and at most two recalls are created
+in a cycle.
+
+Bank port and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank macro does one read or one write a cycle. An access issued to bank
+``b`` in cycle ``t`` is registered at the bank at the end of ``t``, reads the
+macro in ``t+1`` and is at stage 4 in ``t+2``. If it writes, the write uses the
+port in ``t+3``. Every access that can write (every kind but lookup-only)
+therefore reserves the port in ``t+3``, and ``bank_dispatch`` issues nothing
+to that bank in ``t+2``. A reservation that turns out to be unused is lost,
+which costs little at two accesses a cycle over sixteen banks.
+
+The access issued in ``t+1`` reads the macro in ``t+2``, before the write of
+``t+3`` lands. Its stage 4 in ``t+3`` takes the row from the write register
+instead of the macro when the sets match. No access stalls on a set.
+
+Ordering point
+~~~~~~~~~~~~~~
+
+Stage 1 orders the slice. Every access is looked up in its bank in the order in
+which it passed stage 1, and in a cycle in which both paths pass stage 1 to the
+same bank the device access is ahead. Host headers leave on the DRAM side in
+stage-1 order too: stage 1 gives each host-path access a slot of the reorder
+buffer in ``result_merge``, which holds the 96-bit header while the bank sees
+only the line, the head, the kind of access and the slot number. Held headers
+leave their slot empty, and the buffer skips them.
+
+Recall creation and catching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A recall is decided at stage 4 of the bank that holds the line, so the recalled
+line (the requested line or a victim) always belongs to that bank. Requests
+that passed stage 1 before the recall existed are all on their way to the same
+bank, and are caught there:
+
+* stage 4 registers the new recall (line, head, entry) at its end, and in the
+  next cycle the recall table writes the entry, which stage 1 sees from the
+  cycle after;
+* in that next cycle the registered recall is compared with both stage-1
+  inputs (bypass), both stage-1 output registers, the bank's queue in
+  ``bank_dispatch`` and the access being issued to it, and with the access at
+  the bank's own stage 4; every match is marked caught, with the recall entry;
+* a caught access changes nothing at stage 4 and is held on that entry.
+
+The bank issues nothing in the cycle after a recall-creating access, because
+that access reserved the port, so no other access of the bank can slip between
+the compares.
+
+Holding and replay
+~~~~~~~~~~~~~~~~~~
+
+A Req-class header that matches an outstanding recall at stage 1 goes from
+there to the hold queue, linked to that recall entry. One that is caught, or
+that needs a recall at stage 4, is held at stage 5, and its header moves from
+the reorder buffer to the hold queue. Device reads go to the device hold in the
+same way. RwD headers never match and never wait.
+
+A header that needs a recall entry of a head that has none free waits in the
+hold queue unlinked, and is replayed when any recall entry frees. A new
+Req-class header to the same line as an unlinked held header is held behind it
+(the hold queue's line check at stage 1).
+
+When a recall completes, its held device reads are replayed first. Once they
+have all passed stage 1, the held host headers follow, oldest first. A replay
+ignores the entry that released it at stage 1, and every other entry counts.
+A new request to the same line that reaches stage 1 meanwhile is held on the
+same entry, behind the others. The entry frees when nothing is held on it.
+
+Reservations
+~~~~~~~~~~~~
+
+The hold queue has 16 entries and the device hold 8. ``host_ingress`` counts
+the Req-class headers that it has admitted and that are not yet done (left
+stage 5 without being held, or been replayed and then done). Each of them has a
+hold-queue entry in reserve, so a header that must be held always finds one,
+and ``host_req_ready`` falls only when the count would pass 16. The device port
+counts device reads in the same way against the device hold. Neither depends on
+the recall tables.
+
+Each head's free recall entries are counted, less those promised to recalls
+decided at stage 4 but not yet written. The host-path access at stage 4 may use
+a head with at least one such entry, and the device-path access a head with at
+least two, so that the two together never take more than there is. The
+staging queue of the head's snoop queue has room for every entry so promised.
+
+Device grants
+~~~~~~~~~~~~~
+
+A device read that finds its line unowned at stage 4 goes to ``device_port`` at
+stage 5. There its line is compared with every MemWr and MemWrPtl in the slice
+that has not yet left on the DRAM side: the host stage-0 registers, stage 1 and
+the reorder buffer. With no match it is granted in stage 6. With a match it
+waits in the device hold until the write has left, and is then granted. One
+waiting read is checked again each cycle, and a grant goes out at most once a
+cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Job
+   * - ``host_ingress``
+     - 1
+     - edge register, Req and RwD queues, both readies, reservations
+   * - ``recall_check``
+     - 1
+     - both stage-1 lines against 4 x ``RECALL_DEPTH`` entries and the bypass
+   * - ``hold_queue``
+     - 1
+     - 16 held headers, line check, replay order
+   * - ``bank_dispatch``
+     - 1
+     - two-entry queue a bank, port reservations, catching, issue
+   * - ``tracker_bank``
+     - 16
+     - macro wrapper, parity, compare, replacement, victim, forwarding, write
+   * - ``result_merge``
+     - 1
+     - 16-slot reorder buffer, DRAM-side header and output register
+   * - ``device_port``
+     - 1
+     - edge register, 8-entry device hold, write check, grants
+   * - ``recall_table``
+     - 4
+     - ``RECALL_DEPTH`` entries, BITag, BIRsp checks, release, counts
+   * - ``snoop_queue``
+     - 4
+     - two-entry staging, 32x46 macro, credits, BISnp register
+   * - ``reg_block``
+     - 1
+     - registers, configuration and counter crossings
+   * - ``sensor_if``
+     - 1
+     - sensor select and code capture
+
+Tracker row
+~~~~~~~~~~~
+
+A row of a 256x128 macro holds the four ways of one set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31*w+25 : 31*w]``
+     - way ``w`` tag
+   * - ``[31*w+27 : 31*w+26]``
+     - way ``w`` owning head
+   * - ``[31*w+29 : 31*w+28]``
+     - way ``w`` state: 0 free, 1 owned, 2 and 3 unused
+   * - ``[31*w+30]``
+     - way ``w`` parity, even over its other 30 bits
+   * - ``[127:124]``
+     - recently-used bit of each way
+
+An owned way whose parity fails, or whose state is 2 or 3, counts as free and
+reports a parity error. The victim is the first eligible way whose
+recently-used bit is clear, else the first eligible way. An access that hits
+or allocates a way sets its bit, and when that would set all four the others
+are cleared.
+
+Snoop queue word
+~~~~~~~~~~~~~~~~
+
+Each 46-bit word of a 32x46 macro holds the line's upper 38 bits
+(``L[39:2]``), the 5-bit recall entry and the 1-bit snoop opcode, which is
+always BISnpInv. The queue is deeper than any recall table, and each
+outstanding recall owns at most one word, so it cannot overflow.
+
+Clocks and resets
+-----------------
+
+Everything in the pipeline runs on ``clk``. The register block, the sensor
+interface and the sensor run on ``clk_reg``. Two crossings join the domains,
+both four-phase request and acknowledge handshakes with two-flop synchronizers:
+the configuration goes into the core continuously, and a snapshot of the status
+and error counters comes back on request. In both, the data is held in
+registers that do not change between request and acknowledge.
+
+Each reset passes through its own two-flop synchronizer for both edges, and the
+registers use synchronous resets, because no ASAP7 scan flop has an
+asynchronous one. ``test_mode`` selects the raw reset port in place of the
+synchronizer output. Registers that only hold data have no reset.
+
+Clock gates are the kit's latch-based ICG cells behind the ``clock_gate``
+wrapper, with their test enable on ``scan_en``. They gate the header storage of
+the reorder buffer, the hold queue and the device hold, and the line storage of
+the recall tables, whose registers load rarely.
+
+Sizes
+-----
+
+``RECALL_DEPTH`` is 16 as planned, and is set within 8 to 24 after the first
+synthesis to come nearest 50,000 cells.
