@@ -648,7 +648,8 @@ Thermal sensor
 The sensor converts the channel in ``SENSOR_SEL`` and delivers a 12-bit code
 with a one-cycle ``valid`` on ``clk_reg``. The slice keeps the last code in
 ``SENSOR_CODE`` and sets bit 16 when one comes. A write to ``SENSOR_SEL`` clears
-bit 16.
+bit 16. A code that comes in the cycle right after such a write still belongs
+to the old channel and is dropped.
 
 Resets
 ------
@@ -688,10 +689,15 @@ with the CXL.mem transaction layer and the links of all four heads: recall
 numbers, BITags and credits restart. BIRsps and credit pulses that arrive after
 ``rst_n`` for messages from before it are counted as errors and dropped.
 
-While ``rst_reg_n`` is asserted, ``reg_ack`` stays low and requests are
-ignored. A register access that is in progress when ``rst_n`` is asserted
-completes after the core leaves reset; its counter values are then those after
-the reset.
+While ``rst_reg_n`` is asserted, requests are ignored, and so are those in the
+first two ``clk_reg`` cycles after it rises: the third rising edge after the
+release is the first to take one. An access that is in progress when
+``rst_reg_n`` is asserted may still be acknowledged in the first two cycles of
+the reset, because the reset reaches the register block two cycles late. A read
+of ``STATUS`` or an error counter that is in progress when ``rst_n`` is asserted
+returns the values from before the reset if the core had already taken its copy,
+and otherwise completes after the core leaves reset with the values from after
+it.
 
 Test
 ----

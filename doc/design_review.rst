@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each row is a
+failing case they worked through, the fix now in the plan or the interface
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=recall`` and so on); the protocol models are the message
+model and the pipeline model under ``model/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A gate on recall entries at the port missed accesses in flight. With
+       head 0 at 15 of 16 entries, five admitted reads whose victims head 0
+       owns reach stage 4; the second finds no entry and stalls its bank, the
+       bank queue fills, ``host_rwd_ready`` falls, and head 0's writeback and
+       BIConflict, which its BIRsps wait for, are blocked.
+     - serious
+     - ``host_req_ready`` depends only on hold-queue reservations. Victims are
+       chosen only among ways whose head has an unpromised free entry, else
+       the request is held unlinked. RwD never allocates or waits.
+     - message model (deadlock, full tables); ``test=recall`` (one head's
+       table full under all traffic)
+   * - DR-02
+     - The bank's write cycle collided with the next access: an access to the
+       same set read the row in the cycle before the write and rebuilt it from
+       the old contents.
+     - serious
+     - Every access that can write reserves the port in the cycle after stage
+       4, and the written row is forwarded to the next access of the set.
+     - pipeline model; ``test=recall`` (back-to-back accesses to one set,
+       allocate then recalling device read)
+   * - DR-03
+     - Ownership moved between heads without a snoop: head 1's read of a line
+       owned by head 0 was taken as a transfer.
+     - serious
+     - A read from another head recalls the line with BISnpInv and waits; its
+       replay allocates.
+     - message model (single owner); ``test=recall`` (cross-head read)
+   * - DR-04
+     - Two recalls for one head in one cycle lost a BISnp at the snoop-queue
+       macro's single write port.
+     - serious
+     - Two-entry staging queue a head, counted in the entry reservation.
+     - ``test=recall`` (host and device recall to one head in one cycle);
+       assertion that no staged BISnp is dropped
+   * - DR-05
+     - A device read was granted while a MemWr to its line waited under DRAM
+       backpressure.
+     - serious
+     - No grant while a MemWr or MemWrPtl to the line is inside the slice.
+     - ``test=device`` (MemWr then device read with ``dram_req_ready`` low)
+   * - DR-06
+     - ``rst_n`` alone left credits and BITags live at the heads.
+     - serious
+     - ``rst_n`` is asserted with the transaction layer and all links. Stray
+       BIRsps and excess credits are dropped and counted.
+     - ``test=errors``; ``test=reset_core``
+   * - DR-07
+     - Asynchronous reset assertion tore output transfers.
+     - serious
+     - Both edges of each reset are synchronized; minimum lengths are given.
+     - ``test=reset_core``, ``test=reset_min``; sign-off crossings
+   * - DR-08
+     - ``rst_n`` alone split the core's configuration from the register
+       block's.
+     - serious
+     - The register block sends the whole configuration into the core
+       continuously, and the core waits for a copy before its ports open.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - DR-09
+     - A repeated BIRsp freed an entry whose BISnp was still queued, and the
+       snoop queue overflowed.
+     - serious
+     - Entries record BISnp sent and BIRsp received; stray, early and repeated
+       responses are dropped and counted.
+     - ``test=errors``; assertion on snoop-queue occupancy
+   * - DR-10
+     - Power via stacks made M7 bars across the reserved tracks.
+     - serious
+     - Vertical M5 straps over each macro, single-column stacks on free M7
+       tracks only.
+     - floorplan check in CI (no M7 shape on a reserved track)
+   * - DR-11
+     - Static IR was planned at TT; the targets are at SS.
+     - serious
+     - Power and IR are judged at SS, with the sensor at 1.26 mW.
+     - sign-off ir at SS; sensor pin IR script
+   * - DR-12
+     - About 900 ps a stage was 90 ps too high.
+     - minor
+     - 800 ps of logic a stage, 650 ps after the SRAM.
+     - placed timing at SS
+   * - DR-13
+     - The cell table's sum and range were wrong.
+     - minor
+     - Sum corrected; the outline follows the depth chosen after synthesis.
+     - first synthesis count
+   * - DR-14
+     - SRAM input hold at FF was missing from the estimate.
+     - minor
+     - About 2,200 hold buffers in the estimate; hold checked at FF.
+     - sign-off slack, hold at FF
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Replays were not checked against recalls created while they were held.
+       Head 0 owns X and reads of X from heads 1, 2 and 3 are held. Head 1's
+       replay takes X, head 2's recalls it from head 1, and head 3's replay,
+       delayed by a busy bank, found X unowned and allocated it: two owners.
+     - serious
+     - Every replay passes stage 1 and ignores only the entry that released
+       it. Each new recall is compared with everything past stage 1, bank
+       queues included.
+     - pipeline model; ``test=recall`` (three-head replay case)
+   * - DR-16
+     - A host could answer a device-read recall with BIRspE and keep the
+       line, which the tracker had dropped.
+     - serious
+     - Every recall is BISnpInv; only BIRspI completes it, and other states
+       are counted and leave the recall outstanding.
+     - message model; ``test=errors`` (BIRspE, then BIRspI)
+   * - DR-17
+     - Snoop credits had no starting count: pulses sent in the first cycles
+       after reset were lost in the reset synchronizer.
+     - serious
+     - Each head starts with 4 credits on both sides; pulses only return used
+       credits.
+     - ``test=reset_core`` (four BISnps leave without a pulse, a fifth waits)
+   * - DR-18
+     - The sensor's 3.5 ns output delay also served hold analysis, hiding
+       hold misses on its outputs, and its select inputs had no hold check.
+     - serious
+     - The sensor Liberty gives a 0 ns early clock-to-output next to the
+       3.5 ns late one, and a hold requirement on the select inputs.
+     - sign-off slack, hold at FF on the sensor pins
+   * - DR-19
+     - A device read could wait forever while two heads kept taking its line,
+       because host replays could go first after each recall.
+     - serious
+     - On completion, held device reads replay before held host headers.
+     - message model (deadlock, with polling heads); ``test=device``
