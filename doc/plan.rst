@@ -96,15 +96,24 @@ bank, and are caught there:
 * stage 4 registers the new recall (line, head, entry) at its end, and in the
   next cycle the recall table writes the entry, which stage 1 sees from the
   cycle after;
-* in that next cycle the registered recall is compared with both stage-1
-  inputs (bypass), both stage-1 output registers, the bank's queue in
-  ``bank_dispatch`` and the access being issued to it, and with the access at
-  the bank's own stage 4; every match is marked caught, with the recall entry;
+* in that next cycle (the catch cycle) the registered recall is compared with
+  both stage-1 inputs (bypass), both stage-1 output registers and the bank's
+  queue in ``bank_dispatch``; the bank itself compares it with the access at
+  its stage 3 (issued in the catch cycle) and at its stage 4; every match is
+  marked caught, with the recall entry;
 * a caught access changes nothing at stage 4 and is held on that entry.
 
-The bank issues nothing in the cycle after a recall-creating access, because
-that access reserved the port, so no other access of the bank can slip between
-the compares.
+The access issued in the catch cycle is caught at the bank, from the bank's own
+registered barrier, because a compare at the hub would cross the chip twice in
+one cycle. The bank issues nothing in the cycle before, because the
+recall-creating access reserved the port, so no access of the bank slips
+between the compares.
+
+A host header that is held at stage 4 for want of a recall entry raises the
+same kind of barrier on its own line (a line barrier), linked to its hold
+entry. Later Req-class headers to that line that are already past stage 1 are
+caught behind it, so that same-line order holds when an entry frees. A line
+barrier catches no device read and no RwD header.
 
 Holding and replay
 ~~~~~~~~~~~~~~~~~~
@@ -116,15 +125,23 @@ the reorder buffer to the hold queue. Device reads go to the device hold in the
 same way. RwD headers never match and never wait.
 
 A header that needs a recall entry of a head that has none free waits in the
-hold queue unlinked, and is replayed when any recall entry frees. A new
-Req-class header to the same line as an unlinked held header is held behind it
-(the hold queue's line check at stage 1).
+hold queue, and is replayed when any recall entry frees. Because the offers
+for stage 4 are registered ahead (see Reservations), a free in the cycle before
+the stage-4 decision or later wakes it, so the last free cannot be missed. A
+new Req-class header to the same line as a held header is held behind it (the
+hold queue's line check at stage 1), and becomes ready to replay as soon as the
+one ahead has left the hold queue.
 
-When a recall completes, its held device reads are replayed first. Once they
-have all passed stage 1, the held host headers follow, oldest first. A replay
-ignores the entry that released it at stage 1, and every other entry counts.
-A new request to the same line that reaches stage 1 meanwhile is held on the
-same entry, behind the others. The entry frees when nothing is held on it.
+Every Req-class header takes its hold-queue entry at its first stage-1 pass,
+and the header is written there, so the age order of the hold queue is the
+stage-1 order. When a recall completes, its held device reads are replayed
+first. Once they have all passed stage 1, and no access caught on the entry is
+still on its way to the hold queue, the held host headers follow, oldest first.
+A replay ignores the entry that released it at stage 1, and every other entry
+counts. A new request to the same line that reaches stage 1 meanwhile is held
+on the same entry, behind the others. The entry frees when nothing is held on
+it, nothing caught on it is in flight, and no stage-1 compare matches it in
+that cycle.
 
 Reservations
 ~~~~~~~~~~~~
@@ -133,23 +150,28 @@ The hold queue has 16 entries and the device hold 8. ``host_ingress`` counts
 the Req-class headers that it has admitted and that are not yet done (left
 stage 5 without being held, or been replayed and then done). Each of them has a
 hold-queue entry in reserve, so a header that must be held always finds one,
-and ``host_req_ready`` falls only when the count would pass 16. The device port
-counts device reads in the same way against the device hold. Neither depends on
-the recall tables.
+and ``host_req_ready`` falls when the count would pass 16. It also falls when
+the small queue behind the edge register, shared by both classes, is nearly
+full, because replays take stage 1 first; that clears without any BIRsp. The
+device port counts device reads in the same way against the device hold.
+Neither depends on the recall tables.
 
-Each head's free recall entries are counted, less those promised to recalls
-decided at stage 4 but not yet written. The host-path access at stage 4 may use
-a head with at least one such entry, and the device-path access a head with at
-least two, so that the two together never take more than there is. The
-staging queue of the head's snoop queue has room for every entry so promised.
+Each recall table offers, a cycle ahead, up to two free entries for stage 4:
+the first to the host path, the second to the device path. An offer leaves out
+the entries offered in the two cycles before, because a decision made at stage
+4 is written into the table a cycle later. The host-path access at stage 4 may
+recall from a head with one offered entry, and the device-path access from a
+head with two, so the two together never take more than there is. The number
+offered is also bounded by the occupancy of the head's two-entry staging queue,
+which drains one a cycle, so a staged BISnp is never dropped.
 
 Device grants
 ~~~~~~~~~~~~~
 
 A device read that finds its line unowned at stage 4 goes to ``device_port`` at
 stage 5. There its line is compared with every MemWr and MemWrPtl in the slice
-that has not yet left on the DRAM side: the host stage-0 registers, stage 1 and
-the reorder buffer. With no match it is granted in stage 6. With a match it
+that has not yet left on the DRAM side: the host stage-0 register and the queue
+behind it, stage 1, the reorder buffer and the DRAM-side output register. With no match it is granted in stage 6. With a match it
 waits in the device hold until the write has left, and is then granted. One
 waiting read is checked again each cycle, and a grant goes out at most once a
 cycle.
@@ -229,8 +251,10 @@ Snoop queue word
 
 Each 46-bit word of a 32x46 macro holds the line's upper 38 bits
 (``L[39:2]``), the 5-bit recall entry and the 1-bit snoop opcode, which is
-always BISnpInv. The queue is deeper than any recall table, and each
-outstanding recall owns at most one word, so it cannot overflow.
+always BISnpInv. The slice select bits come from the configuration, so bits 45
+and 44 are written as 0 and not read. The queue is deeper than any recall
+table, and each outstanding recall owns at most one word, so it cannot
+overflow.
 
 Clocks and resets
 -----------------
