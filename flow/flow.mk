@@ -1,0 +1,141 @@
+# Physical flow of ackee_dir up to a placed design: synthesis, ORFS stages,
+# the early sign-off run, equivalence and the floorplan check.
+# Run from the project root: make -f flow/flow.mk place
+
+include tools/tools.mk
+
+DESIGN_NAME := ackee_dir
+FLOW_BUILD := build/flow
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+FUNC_SDC := constraints/ackee_dir_func.sdc
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
+LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base
+REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/base
+PLACED_DEF := $(RESULTS)/3_place.def
+
+# RTL sources: design.json's list, else every file in rtl/
+RTL_SOURCES := $(shell if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else ls rtl/*.sv; fi)
+
+# ORFS
+# Cells barred in every stage: the kit's list and the flops without a scan
+# twin. The platform sets both variables itself, so they go on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 \
+  MAKE_TRACKS=$(abspath flow/make_tracks.tcl) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Stage inputs that ORFS does not track: a change removes that stage's
+# database, and ORFS then redoes it and every stage after it.
+stage_1_synth := $(FUNC_SDC) flow/check_constraints.tcl flow/checks.tcl
+stage_2_1_floorplan := flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl \
+  flow/scan_swap.tcl flow/pins.tcl flow/floorplan_plan.tcl
+stage_2_2_floorplan_macro := flow/macro_place.tcl
+stage_2_4_floorplan_pdn := flow/pdn.tcl flow/check_supply.tcl
+stage_3_3_place_gp := flow/scan_stitch.tcl
+stage_3_4_place_resized := flow/check_placed.tcl flow/checks.tcl
+stage_3_5_place_dp := flow/write_placed_def.tcl
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp \
+  3_4_place_resized 3_5_place_dp
+
+.PHONY: synth floorplan place early eqcheck check-floorplan check-floorplan-selftest \
+  flow-inputs stale-stages
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(RTL_SOURCES),$(FUNC_SDC),$(SYNTH_DIR))
+	@grep -h -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+
+# The flow starts from the synthesized netlist and the SDC as written.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+	mkdir -p $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+flow-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+
+stale-stages:
+	@for stage in $(STAGES); do \
+	  database=$(RESULTS)/$$stage.odb; \
+	  case $$stage in \
+	    1_synth) inputs="$(stage_1_synth)" ;; \
+	    2_1_floorplan) inputs="$(stage_2_1_floorplan)" ;; \
+	    2_2_floorplan_macro) inputs="$(stage_2_2_floorplan_macro)" ;; \
+	    2_4_floorplan_pdn) inputs="$(stage_2_4_floorplan_pdn)" ;; \
+	    3_3_place_gp) inputs="$(stage_3_3_place_gp)" ;; \
+	    3_4_place_resized) inputs="$(stage_3_4_place_resized)" ;; \
+	    3_5_place_dp) inputs="$(stage_3_5_place_dp)" ;; \
+	  esac; \
+	  if [ -f $$database ]; then \
+	    for input in $$inputs; do \
+	      if [ $$input -nt $$database ]; then \
+	        echo "$$input changed: redoing $$stage and later stages"; rm -f $$database; break; \
+	      fi; \
+	    done; \
+	  fi; \
+	done
+
+floorplan: flow-inputs stale-stages
+	$(ORFS) floorplan
+
+place: flow-inputs stale-stages
+	$(ORFS) place
+	@$(MAKE) --no-print-directory -f flow/flow.mk $(REPORTS)/placed_summary.rpt
+
+# Timing at both corners and congestion of the placed design
+$(REPORTS)/placed_summary.rpt: $(RESULTS)/3_place.odb flow/report_placed.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_6_placed_report > /dev/null
+	@cat $@
+	@grep -h -E 'GRT-9010|GRT-9012' $(LOGS)/3_6_placed_report.log | tail -2
+
+$(RESULTS)/3_place.odb $(PLACED_DEF):
+	@echo "$@ is missing: run the place target first"; exit 1
+
+# Constraints and taps on the placed design, before routing
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+
+# The placed netlist against the RTL, scan held off
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+eqcheck: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+	$(call write_reference,$(RTL_SOURCES),$(EQUIVALENCE_DIR))
+	$(call placed_netlist,$(RESULTS)/3_place.odb,$(EQUIVALENCE_DIR)/placed.v)
+	$(call prove_equal,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)/run)
+
+# Floorplan and scan targets on the placed design and the flow's settings
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(addprefix --lef ,$(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_32x46.lef views/thermal_sensor.lef)
+
+check-floorplan: $(PLACED_DEF)
+	mkdir -p $(FLOW_BUILD)
+	python3 scripts/check_floorplan --def $(PLACED_DEF) --config flow/config.mk \
+	  --limits signoff/$(DESIGN_NAME).limits.toml $(CHECK_LEFS) --report $(FLOW_BUILD)/check_floorplan.txt
+
+# The check must fail on a deliberately bad placement, with its own verdict
+# (a crash leaves no report and fails this target too).
+check-floorplan-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@rm -f $(FLOW_BUILD)/check_floorplan_bad.txt
+	@if python3 scripts/check_floorplan --def tests/cases/check_floorplan_bad.def \
+	    --config tests/cases/check_floorplan_bad.mk --limits signoff/$(DESIGN_NAME).limits.toml \
+	    $(CHECK_LEFS) --report $(FLOW_BUILD)/check_floorplan_bad.txt > /dev/null; then \
+	  echo "check_floorplan passed a bad placement"; exit 1; \
+	fi
+	@grep -q '^check_floorplan: FAIL' $(FLOW_BUILD)/check_floorplan_bad.txt || \
+	  (echo "check_floorplan stopped without a verdict on the bad placement"; exit 1)
+	@echo "check_floorplan rejected the bad placement, as it must:"
+	@grep FAIL $(FLOW_BUILD)/check_floorplan_bad.txt

@@ -1,0 +1,10 @@
+run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow (gcell edges short of free tracks),DRC count,area (cell um2)
+trial-grid-blockages,2026-12-23,29a13a2 (work tree),2_4_floorplan_pdn (failed: PDN-0179),,,,,,
+trial-sensor-halo,2026-12-23,29a13a2 (work tree),3_5_place_dp (failed: DPL-0033),,,,,,
+trial-placed,2026-12-23,29a13a2 (work tree),3_place,-90.6,-90.6,-7.7,0,,7782
+rtl-place-1,2026-12-23,29a13a2 (work tree),3_place,-218.0,-52971,-6.5,23731,,15011
+rtl-place-2-density,2026-12-23,29a13a2 (work tree),3_place,-253.0,-68110,-7.6,70449,,15663
+rtl-place-3-sram-straps,2026-12-23,29a13a2 (work tree),3_place,-234.7,-40665,-5.3,26428,,15042
+rtl-place-4,2026-12-23,29a13a2 (work tree),3_place,-208.2,-49850,-7.6,30484,,14991
+rtl-place-5-scan-order,2026-12-23,29a13a2 (work tree),3_place,-74.8,-604,-5.4,0,,14702
+rtl-place-6,2026-12-23,711f8f1 (work tree),3_place,-53.2,-717,-4.8,0,,15049
