@@ -44,7 +44,7 @@ stage_3_5_place_dp := flow/write_placed_def.tcl
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp \
   3_4_place_resized 3_5_place_dp
 
-.PHONY: synth floorplan place early eqcheck check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-selftest \
   flow-inputs stale-stages
 
 synth: $(SYNTH_NETLIST)
@@ -109,7 +109,7 @@ early: $(PLACED_DEF)
 
 # The placed netlist against the RTL, scan held off
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
-eqcheck: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
 	$(call write_reference,$(RTL_SOURCES),$(EQUIVALENCE_DIR))
 	$(call placed_netlist,$(RESULTS)/3_place.odb,$(EQUIVALENCE_DIR)/placed.v)
 	$(call prove_equal,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)/run)
