@@ -2,6 +2,9 @@
 # the early sign-off run, equivalence and the floorplan check.
 # Run from the project root: make -f flow/flow.mk place
 
+# Where the ORFS copy lies when the environment does not say
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 
 DESIGN_NAME := ackee_dir
