@@ -162,3 +162,63 @@ Second review
      - serious
      - On completion, held device reads replay before held host headers.
      - message model (deadlock, with polling heads); ``test=device``
+
+Findings of the models and of integration
+-----------------------------------------
+
+The protocol models found the first four with the rules as first written; each
+fix is in the plan and a fault switch of the model brings the old rule back.
+The last two came from the slice testbench on the joined core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - A header held behind an unlinked header was never woken: after the
+       first one replayed and allocated, the second waited for a free entry
+       with no recall outstanding.
+     - serious
+     - A header held behind another becomes ready once the one ahead has
+       been looked up again.
+     - message model, fault 8 (deadlock); ``test=recall``
+   * - DR-21
+     - The grant's write check missed the DRAM-side output register, so a
+       device read was granted while a MemWr waited there.
+     - serious
+     - The output register is part of the compare.
+     - pipeline model, fault 9; ``test=device``
+   * - DR-22
+     - A recall entry could free, or start its replays, while an access caught
+       on it was still on its way to the hold queue.
+     - serious
+     - A caught access counts as held on its entry from the cycle it is
+       caught (``catch_busy``).
+     - pipeline model, fault 8; ``test=recall``
+   * - DR-23
+     - An access decided at stage 4 to wait for a free entry missed a free in
+       the cycle before it reached the hold queue, and waited forever.
+     - serious
+     - Frees from the cycle before the stage-4 decision onward wake it.
+     - pipeline model, fault 10 (deadlock); ``test=device``
+   * - DR-24
+     - An idle head offered two recall entries only one cycle in three,
+       because unused offers counted as pushes into the two-entry staging
+       queue. A device read, which needs two offered entries, was held for a
+       free that never came.
+     - serious
+     - Three-entry staging queue, and offers bounded by the pushes actually
+       made, so an idle head offers two entries every cycle.
+     - ``test=device``, ``test=recall``, ``test=reset_min``
+   * - DR-25
+     - Fairness is not proved: host recalls that keep a head at one free entry
+       can hold off device reads of that head's lines, which need two.
+     - minor
+     - Open. The bench's device cases bound the wait only where no such load
+       runs.
+     - not covered
