@@ -33,3 +33,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Scan shift: 2 ns of the 5 ns shift period outside the block each way, as
+# the shift-mode constraints derive it.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
