@@ -125,7 +125,10 @@ the reorder buffer to the hold queue. Device reads go to the device hold in the
 same way. RwD headers never match and never wait.
 
 A header that needs a recall entry of a head that has none free waits in the
-hold queue, and is replayed when any recall entry frees. Because the offers
+hold queue, and is replayed when any recall entry frees. Such a header stays
+fenced until its replay has been looked up again: while fenced, it still holds
+back later headers to its line at the line check, so that a header caught
+behind its line barrier cannot be overtaken. Because the offers
 for stage 4 are registered ahead (see Reservations), a free in the cycle before
 the stage-4 decision or later wakes it, so the last free cannot be missed. A
 new Req-class header to the same line as a held header is held behind it (the
@@ -141,7 +144,8 @@ A replay ignores the entry that released it at stage 1, and every other entry
 counts. A new request to the same line that reaches stage 1 meanwhile is held
 on the same entry, behind the others. The entry frees when nothing is held on
 it, nothing caught on it is in flight, and no stage-1 compare matches it in
-that cycle.
+that cycle. The free is reported to the holds a cycle later, from a register,
+and the wake windows count from then.
 
 Reservations
 ~~~~~~~~~~~~
@@ -162,8 +166,12 @@ the entries offered in the two cycles before, because a decision made at stage
 4 is written into the table a cycle later. The host-path access at stage 4 may
 recall from a head with one offered entry, and the device-path access from a
 head with two, so the two together never take more than there is. The number
-offered is also bounded by the occupancy of the head's two-entry staging queue,
-which drains one a cycle, so a staged BISnp is never dropped.
+offered is also bounded by the occupancy of the head's three-entry staging
+queue, which drains one a cycle, counting only the pushes actually made, so a
+staged BISnp is never dropped and an idle head offers two entries in every
+cycle. With a two-entry queue and unused offers counted as pushes, an idle head
+offered two entries only one cycle in three, and a device read could be held
+for a free that never came.
 
 Device grants
 ~~~~~~~~~~~~~
@@ -211,7 +219,7 @@ Units
      - ``RECALL_DEPTH`` entries, BITag, BIRsp checks, release, counts
    * - ``snoop_queue``
      - 4
-     - two-entry staging, 32x46 macro, credits, BISnp register
+     - three-entry staging, 32x46 macro, credits, BISnp register
    * - ``reg_block``
      - 1
      - registers, configuration and counter crossings
