@@ -18,7 +18,8 @@ const
   -- 3 no write check before a grant, 4 BIConflict acknowledged at the slice,
   -- 5 snoop credits start at 0, 6 a request without a recall entry blocks
   -- the host port and the RwD headers behind it, 7 no hold-queue line check,
-  -- 8 headers held behind an unlinked header wait for a recall entry to free.
+  -- 8 headers held behind an unlinked header wait for a recall entry to free
+  -- (the plan's rule before the fix in this model).
   FAULT: 0;
 
   -- 1: traffic may stop at any point, after which every state must drain

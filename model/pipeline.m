@@ -18,10 +18,12 @@ const
   -- 1 a new recall is not compared with the bank queue, 2 no forwarding from
   -- the write register, 3 no port reservation, 4 no stage-1 bypass,
   -- 5 host replays before device reads, 6 the grant ignores pending writes,
-  -- 7 a BIConflict is checked at stage 1 like a Req and can be held, 8 an entry frees while
-  -- an access caught on it is still on its way to stage 5, 9 the grant's write check
-  -- leaves out the DRAM-side output register, 10 an entry that frees between the
-  -- stage-4 decision and the unlinked hold at stage 5 wakes nothing (all as first written).
+  -- 7 a BIConflict is checked at stage 1 like a Req and can be held.
+  -- 8 to 10 are the plan's rules before the fixes in this model: 8 an entry
+  -- frees while an access caught on it is still on its way to stage 5, 9 the
+  -- grant's write check leaves out the DRAM-side output register, 10 an entry
+  -- that frees between the stage-4 decision and the unlinked hold at stage 5
+  -- wakes nothing.
   FAULT: 0;
 
   -- 1: traffic may stop at any point, after which every state must drain
