@@ -10,7 +10,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test function model unit signoff
+.PHONY: test function model unit signoff picture
 
 test: function place equivalence early check-floorplan check-floorplan-selftest
 
@@ -26,3 +26,8 @@ unit:
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# README picture of the placed design
+picture: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) PICTURE=doc/ackee_dir_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
