@@ -8,3 +8,4 @@ rtl-place-3-sram-straps,2026-12-23,29a13a2 (work tree),3_place,-234.7,-40665,-5.
 rtl-place-4,2026-12-23,29a13a2 (work tree),3_place,-208.2,-49850,-7.6,30484,,14991
 rtl-place-5-scan-order,2026-12-23,29a13a2 (work tree),3_place,-74.8,-604,-5.4,0,,14702
 rtl-place-6,2026-12-23,711f8f1 (work tree),3_place,-53.2,-717,-4.8,0,,15049
+rtl-place-7-depth8,2026-12-23,6402779,3_place,-50.6,-676.7,-6.7,0,,14065
