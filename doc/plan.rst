@@ -287,5 +287,15 @@ the recall tables, whose registers load rarely.
 Sizes
 -----
 
-``RECALL_DEPTH`` is 16 as planned, and is set within 8 to 24 after the first
-synthesis to come nearest 50,000 cells.
+``RECALL_DEPTH`` was planned at 16, to be set within 8 to 24 after the first
+synthesis to come nearest 50,000 cells. The first whole synthesis at 16 gave
+83,815 cells, and 91,656 once the core was joined, so the depth is 8, which
+gives 81,465 (both at SS, before placement). Recall throughput for each head
+is then 8 recalls a snoop round trip.
+
+The units came out larger than planned, mostly in storage and in compares
+that the plan's figures left out: the reorder buffer's 16 headers of 96 bits
+(6,100 cells for ``result_merge``), the hold queue's headers with their age
+order and replay select (8,600), the per-bank queues of ``bank_dispatch``
+with their catch compares (10,100), and ``recall_check`` (11,900 at depth 16,
+7,100 at 8). These are the figures of each unit synthesized alone.
