@@ -110,9 +110,10 @@ $(RESULTS)/3_place.odb $(PLACED_DEF):
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
 
-# The placed netlist against the RTL, scan held off
+# The placed netlist against the RTL, scan held off. It depends on the place
+# target, so the RTL, the netlist and the placement are always of one build.
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
-equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+equivalence: place
 	$(call write_reference,$(RTL_SOURCES),$(EQUIVALENCE_DIR))
 	$(call placed_netlist,$(RESULTS)/3_place.odb,$(EQUIVALENCE_DIR)/placed.v)
 	$(call prove_equal,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)/run)

@@ -9,3 +9,4 @@ rtl-place-4,2026-12-23,29a13a2 (work tree),3_place,-208.2,-49850,-7.6,30484,,149
 rtl-place-5-scan-order,2026-12-23,29a13a2 (work tree),3_place,-74.8,-604,-5.4,0,,14702
 rtl-place-6,2026-12-23,711f8f1 (work tree),3_place,-53.2,-717,-4.8,0,,15049
 rtl-place-7-depth8,2026-12-23,6402779,3_place,-50.6,-676.7,-6.7,0,,14065
+rtl-place-8-matched-reference,2026-12-23,4076df1 (work tree),3_place,-58.8,-219.4,-6.7,0,,14143
