@@ -41,7 +41,7 @@ before the clock tree; every figure that involves the SRAMs is an estimate.
 | SLVT share | at most 35% of cells | 5.8% of the placed instances | met before the clock tree |
 | Equivalence, placed netlist to RTL | proved | proved, scan held off | met |
 | Early sign-off run (constraints, taps) | passes | lock, placement, exceptions, sdc, constrained pass | met |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 and control passed (this draw); 24 of 30 and 20 of 20 in the first draw of commit c9fead4 | open, in `signoff/pending` |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control passed (CI draw of commit 8a7a048) | open, in `signoff/pending` |
 | Protocol models | pass, under 5 minutes each | messages 166 s, pipeline 294 s; 18 of 18 fault switches caught | met (commit edef69b) |
 | Static IR, power, DRC, LVS, routed timing | as in the requirements | not run: no routed design yet | open |
 | Sign-off | SIGNOFF PASS | not run as a whole | open |
@@ -53,10 +53,13 @@ with scan flops, stitched chains, the power grid and the M7 reservation.
 
 What is open: the last 50 ps of placed setup slack, the mutant bar (survivors
 below), clock trees, routing, GDS and the whole sign-off run, coverage, the
-RTL freeze and the frozen outline.
+RTL freeze and the frozen outline. The timing, bench, mutant and layout
+figures in the table were reproduced by the CI run of commit 8a7a048, whose
+RTL is that of commit 6402779.
 
-Surviving mutants of the CI draw (`build/signoff/function/mutants/mutants.csv`
-of that run), all-modules draw, and the reason each is not caught yet:
+Surviving mutants of the all-modules draw in the CI run of commit 8a7a048
+(`build/signoff/function/mutants/mutants.csv`), and the reason each is not
+caught yet:
 
 | Place | Change | Why it survives |
 |---|---|---|
@@ -65,7 +68,6 @@ of that run), all-modules draw, and the reason each is not caught yet:
 | `rtl/tracker_bank.sv:224` | bit 4 of an offered entry stuck at 0 | at depth 8 that bit is always 0; the prover did not run, so it counts as a survivor |
 | `rtl/tracker_bank.sv:294` | `wait_way[0]` stuck at 0 | changes which head a free wait names; no bench case yet |
 | `rtl/hold_queue.sv:182` | `state[i] == HOLD_PIPE` constant bit | appears to change only how long a held header waits, which the specification does not bound (a reading of the RTL, not a proof) |
-| `rtl/tracker_bank.sv:133` | catch link kind stuck | as above, by reading only |
 | `rtl/tracker_bank.sv:265` | bit 0 of `victim_head` stuck at 0 | a victim of head 1 or 3 recalled from the wrong head; no bench case yet |
 
 ## Documents
