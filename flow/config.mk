@@ -71,7 +71,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/check_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed_def.tcl
 
+# Clock tree
+# The SDC is read again once the tree exists (cts_post.tcl), and timing is
+# repaired there against the real latencies.
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS = -max_skew 40 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
 # Repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -42,8 +42,13 @@ proc ::floorplan_plan {} {
   set row_gap 5.4
   set north_strip 12.0
   set row_a [expr {$core_y0}]
-  set row_b [snap_up [expr {$row_a + $bank_height + $row_gap}] $core_y0 $row_height]
-  set row_c [snap_down [expr {$core_y1 - $north_strip - $bank_height}] $core_y0 $row_height]
+  # A macro's lower edge sits on a 2.16 um step from the core's corner, a
+  # whole number of rows (0.27 um) and of M4 tracks (0.048 um). The SRAMs'
+  # M4 pins are then on the router's tracks; half a track off, none of them
+  # has an access point.
+  set macro_y_step 2.16
+  set row_b [snap_up [expr {$row_a + $bank_height + $row_gap}] $core_y0 $macro_y_step]
+  set row_c [snap_down [expr {$core_y1 - $north_strip - $bank_height}] $core_y0 $macro_y_step]
   set hub_bottom [expr {$row_b + $bank_height}]
   set hub_top $row_c
   dict set plan rows [list A $row_a B $row_b C $row_c]
@@ -100,8 +105,8 @@ proc ::floorplan_plan {} {
   set hub_middle [expr {($hub_bottom + $hub_top) / 2.0}]
   set column_x0 [snap_up [expr {$core_x0 + 20.0}] $die_x0 $sram_step]
   set column_x1 [snap_up [expr {$column_x0 + $queue_width + 10.0}] $die_x0 $sram_step]
-  set lower_y [snap_down [expr {$hub_middle - 4.0 - $queue_height}] $core_y0 $row_height]
-  set upper_y [snap_up [expr {$hub_middle + 4.0}] $core_y0 $row_height]
+  set lower_y [snap_down [expr {$hub_middle - 4.0 - $queue_height}] $core_y0 $macro_y_step]
+  set upper_y [snap_up [expr {$hub_middle + 4.0}] $core_y0 $macro_y_step]
   dict set plan queues [dict create \
     0 [list $column_x0 $lower_y R0] 1 [list $column_x1 $lower_y R0] \
     2 [list $column_x0 $upper_y R0] 3 [list $column_x1 $upper_y R0]]

@@ -27,9 +27,11 @@ RTL_SOURCES := $(shell if [ -f design.json ]; then \
 # Cells barred in every stage: the kit's list and the flops without a scan
 # twin. The platform sets both variables itself, so they go on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# Runs repeat exactly only at a fixed thread count.
+FLOW_THREADS ?= 4
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   MAKE_TRACKS=$(abspath flow/make_tracks.tcl) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -44,10 +46,14 @@ stage_2_4_floorplan_pdn := flow/pdn.tcl flow/check_supply.tcl
 stage_3_3_place_gp := flow/scan_stitch.tcl
 stage_3_4_place_resized := flow/check_placed.tcl flow/checks.tcl
 stage_3_5_place_dp := flow/write_placed_def.tcl
+stage_4_1_cts := flow/cts_pre.tcl flow/cts_post.tcl
+stage_5_1_grt := flow/fastroute.tcl
+stage_5_2_route := flow/reserve_m7.tcl
+stage_6_1_fill := flow/final_pre.tcl
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp \
-  3_4_place_resized 3_5_place_dp
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_1_fill
 
-.PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-selftest \
+.PHONY: cts grt route final synth floorplan place early equivalence check-floorplan check-floorplan-selftest \
   flow-inputs stale-stages
 
 synth: $(SYNTH_NETLIST)
@@ -80,6 +86,10 @@ stale-stages:
 	    3_3_place_gp) inputs="$(stage_3_3_place_gp)" ;; \
 	    3_4_place_resized) inputs="$(stage_3_4_place_resized)" ;; \
 	    3_5_place_dp) inputs="$(stage_3_5_place_dp)" ;; \
+	    4_1_cts) inputs="$(stage_4_1_cts)" ;; \
+	    5_1_grt) inputs="$(stage_5_1_grt)" ;; \
+	    5_2_route) inputs="$(stage_5_2_route)" ;; \
+	    6_1_fill) inputs="$(stage_6_1_fill)" ;; \
 	  esac; \
 	  if [ -f $$database ]; then \
 	    for input in $$inputs; do \
@@ -96,6 +106,19 @@ floorplan: flow-inputs stale-stages
 place: flow-inputs stale-stages
 	$(ORFS) place
 	@$(MAKE) --no-print-directory -f flow/flow.mk $(REPORTS)/placed_summary.rpt
+
+# Clock trees, global and detailed routing, fill, the final report and GDS
+cts: flow-inputs stale-stages
+	$(ORFS) cts
+
+grt: flow-inputs stale-stages
+	$(ORFS) grt
+
+route: flow-inputs stale-stages
+	$(ORFS) route
+
+final: flow-inputs stale-stages
+	$(ORFS) finish
 
 # Timing at both corners and congestion of the placed design
 $(REPORTS)/placed_summary.rpt: $(RESULTS)/3_place.odb flow/report_placed.tcl

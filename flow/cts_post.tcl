@@ -1,0 +1,32 @@
+# Constraints on the built tree, then timing repair
+# Port budgets count from the mean arrival at the registers (at_mean_arrival in
+# the SDC), which is known only now, so the SDC is read again. SDC_FILE is not
+# set in this stage; FLOW_SDC names the same file.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+
+# The layout leaves scan_en free, so that the scan-shift paths from each
+# flop's output to the next flop's scan input get hold repair. Sign-off holds
+# it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+# The enable switches between shift and capture with the clock stopped, so a
+# budget of one core period from the clock is ample and keeps its buffer tree
+# timed.
+set_input_delay -clock clk -max 0 [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/checks.tcl
+if {[catch {stop_on_unconstrained_endpoints cts} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_cts-failed.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts-failed.sdc
+  error $message
+}
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
