@@ -41,3 +41,10 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Power on the steady window of the sustained workload, which the bench
+# prints as figures
+[power]
+workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
