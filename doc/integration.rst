@@ -90,8 +90,8 @@ side.
      - 200 ps hold on ``sel``; 2 fF on ``sel`` and 4 fF on ``clk``
    * - power
      - 2 mA from the core supply
-     - stated as leakage (1.26 mW at SS); sign-off also adds its own 1.26 mW
-       budget for the macro, so the sensor counts twice in power and IR
+     - not in the Liberty views; sign-off counts it once, as the 1.26 mW
+       macro budget
    * - corners
      - none
      - the same timing at SS, TT and FF

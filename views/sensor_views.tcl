@@ -185,7 +185,10 @@ proc output_timing {lib slews loads late_body transition_body} {
 }
 
 foreach {corner volts degrees condition transition_base transition_slope} $corners {
-  set leakage_pw [format "%.0f" [expr {$draw_ma * 1e-3 * $volts * 1e12}]]
+  # The 2 mA draw reaches power and IR as the specification's macro budget
+  # (1.26 mW), which sign-off adds to the view's own power. The view carries
+  # none, so the draw is not counted twice.
+  set leakage_pw 0
   set lib [open [file join $out_dir thermal_sensor_$corner.lib] w]
   puts $lib "/* $banner */"
   puts $lib "library (thermal_sensor_$corner) {"
@@ -245,7 +248,7 @@ foreach {corner volts degrees condition transition_base transition_slope} $corne
   puts $lib "    interface_timing : true ;"
   puts $lib "    dont_touch : true ;"
   puts $lib "    dont_use : true ;"
-  puts $lib "    /* the whole $draw_ma mA draw, taken as static */"
+  puts $lib "    /* the $draw_ma mA draw is the macro budget, not part of this view */"
   puts $lib "    cell_leakage_power : $leakage_pw ;"
   puts $lib "    pg_pin (VDD) {"
   puts $lib "      pg_type : primary_power ;"
