@@ -16,6 +16,22 @@ set_input_delay -clock clk -max 0 [get_ports scan_en]
 set_input_delay -clock clk -min 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Scan ports
+# Mission mode gives them no hold relation, but shifting does: the tester's
+# edge may come as early as the mean clock arrival (the shift-mode
+# constraints). Hold on the ports is repaired against that here.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set register_scan_input [get_ports {scan_in[16]}]
+set register_scan_output [get_ports {scan_out[16]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $core_scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $core_scan_outputs
+set_input_delay {*}[at_mean_arrival clk_reg] -min 0 $register_scan_input
+set_output_delay {*}[at_mean_arrival clk_reg] -min 0 $register_scan_output
+
 source $::env(FLOW_DIR)/checks.tcl
 if {[catch {stop_on_unconstrained_endpoints cts} message]} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_cts-failed.odb

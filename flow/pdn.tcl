@@ -38,7 +38,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset $m5_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 0.400 -spacing 0.400 -pitch 10.800 -offset 2.000 \
+# M8 carries no signals, so its straps come every 5.4 um: each snoop-queue
+# macro (16.8 um tall) then has three pairs over it to climb to, where one
+# pair left 68 mV of drop at its supply pins.
+add_pdn_stripe -grid core -layer M8 -width 0.400 -spacing 0.400 -pitch 5.400 -offset 2.000 \
   -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 0.800 -spacing 0.800 -pitch 21.600 -offset 4.000 \
   -starts_with POWER
@@ -55,7 +58,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the straps on free M7 tracks over all of them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {^fakeram_256x128$ ^fakeregfile_32x46$} \
   -halo {1.0 1.0 1.0 1.0} -starts_with POWER
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch 2.304 \
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch 1.152 \
   -offset [free_track_offset 0.0 0.5 $m5_width 0.080] -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -max_columns 1 -ongrid {M7} -cut_pitch 0.078

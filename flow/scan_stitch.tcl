@@ -210,6 +210,10 @@ dict for {chain order} $chains {
     if {$driver ne "" && ![is_bterm $driver] && $readers == 1} {
       odb::dbInst_destroy [$driver getInst]
       odb::dbNet_destroy $old_net
+    } else {
+      # The net keeps the port's name, which the netlist would read as the
+      # port itself, with two drivers.
+      $old_net rename "scan_out_${chain}_constant"
     }
   }
   $out_port connect $previous
@@ -218,4 +222,14 @@ dict for {chain order} $chains {
   puts $report "$chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report
+
+# Port buffers
+# The chains' ports were unconnected when the flow buffered the ports.
+dict for {chain order} $chains {
+  foreach {port direction} [list "scan_in\\\[$chain\\\]" in "scan_out\\\[$chain\\\]" out] {
+    set net [get_nets -of_objects [get_ports $port]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net \
+      -buffer_name scan_${direction}_${chain}_buffer -net_name scan_${direction}_${chain}_buffered
+  }
+}
 puts "scan: [dict size $chains] chains stitched, [dict size $second_of] synchronizers kept in order"
