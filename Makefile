@@ -1,22 +1,27 @@
 # Ackee-DIR tracker slice
-# make test       what CI runs: lock, design and bench, mutants, the flow to
-#                 global placement, equivalence, the early sign-off run and
-#                 the floorplan check
+# make test       what CI runs: lock, design, bench, coverage and mutants, the
+#                 four-state reset run, the flow to global placement,
+#                 equivalence, the early sign-off run, the floorplan check and
+#                 the own checks' runs on their bad cases
 # make model      protocol models (outside CI)
-# make signoff    the whole sign-off run on the routed design
+# make signoff    the flow to GDS, the whole sign-off run and the own checks
 
 include flow/flow.mk
+include flow/checks.mk
+include tools/sims.mk
+include tests/scan/scan.mk
 
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test function model unit signoff picture
+.PHONY: test function model unit signoff own-checks picture
 
-test: function place equivalence early check-floorplan check-floorplan-selftest
+test: function reset-x reset-x-selftest place equivalence early check-floorplan \
+  check-floorplan-selftest checks-selftest
 
-# Lock, design.json, the bench on the RTL and the mutants
+# Lock, design.json, the bench on the RTL, coverage and the mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 model:
 	$(MAKE) -C model
@@ -24,8 +29,25 @@ model:
 unit:
 	$(MAKE) -C tests/unit
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Every part runs even when an earlier one fails; the target fails if any did.
+# The own IR check at the sensor reads the voltage maps of the sign-off run.
+OWN_CHECKS := reset-x reset-x-selftest scan-shift scan-shift-selftest check-floorplan \
+  check-floorplan-selftest checks checks-selftest
+signoff: final
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off run and every own check passed"
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # README picture of the placed design
 picture: $(PLACED_DEF)

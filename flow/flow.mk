@@ -28,7 +28,7 @@ RTL_SOURCES := $(shell if [ -f design.json ]; then \
 # twin. The platform sets both variables itself, so they go on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 # Runs repeat exactly only at a fixed thread count.
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
