@@ -39,11 +39,12 @@ export ADDITIONAL_LIBS = $(SENSOR_VIEWS)/thermal_sensor_SS.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
 # Floorplan
-# The core is sized from the netlist; the bottom and top margins are twice
-# the side ones, so the die keeps the core's 2:1.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN = 2.16 2.16 1.08 1.08
+# The outline is frozen with the RTL: 52% of the frozen netlist's 35,302.5 um2
+# in a core twice as tall as wide, on the row and site grid (Plan, RTL freeze
+# and outline). The bottom and top margins are twice the side ones, so the
+# die keeps the core's 2:1.
+export DIE_AREA = 0 0 186.401 372.802
+export CORE_AREA = 1.080 2.160 185.274 370.440
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

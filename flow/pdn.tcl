@@ -38,12 +38,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset $m5_offset -starts_with POWER
-# M8 carries no signals, so its straps come every 5.4 um: each snoop-queue
-# macro (16.8 um tall) then has three pairs over it to climb to, where one
-# pair left 68 mV of drop at its supply pins.
-add_pdn_stripe -grid core -layer M8 -width 0.400 -spacing 0.400 -pitch 5.400 -offset 2.000 \
+# M8 and M9 carry no signals, so their straps are wide and close: sign-off
+# takes both at 0.4 ohm a square. Each snoop-queue macro (16.8 um tall, 6.5
+# mW with its Liberty power and budget) has three M8 pairs over it; with
+# 0.4 um M8 straps and M9 every 21.6 um it still dropped 3.4%, mostly on
+# the M8 run to the nearest M9 strap. The spacings follow the deck's wide
+# metal rule (0.5 um from 0.5 um wide, 1.0 um from 1.0 um wide).
+add_pdn_stripe -grid core -layer M8 -width 0.960 -spacing 0.500 -pitch 5.400 -offset 2.000 \
   -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 0.800 -spacing 0.800 -pitch 21.600 -offset 4.000 \
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.800 -offset 4.000 \
   -starts_with POWER
 # The cuts of each climb to M8 stand 0.078 um apart: the kit's deck wants
 # 0.045 um between V6 cuts, and pdngen would pack them 0.034 um apart.
