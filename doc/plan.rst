@@ -299,3 +299,22 @@ that the plan's figures left out: the reorder buffer's 16 headers of 96 bits
 order and replay select (8,600), the per-bank queues of ``bank_dispatch``
 with their catch compares (10,100), and ``recall_check`` (11,900 at depth 16,
 7,100 at 8). These are the figures of each unit synthesized alone.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 8bbd98c. The first whole sign-off runs on the
+routed design called for one last change, which removed a false
+combinational loop in ``bank_dispatch`` that the comparison of the layout
+with the RTL could not follow. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The outline is derived from the frozen netlist. Synthesis gives 81,465
+instances, with 35,302.5 um2 of cells and macros. At the starting
+utilization of 52% the core needs 67,889 um2, and a core twice as tall as
+wide is then 184.2 x 368.5 um. Snapped to the site and row grid, the core
+runs from (1.080, 2.160) to (185.274, 370.440) um, or 67,835 um2. The die
+adds margins of 1.08 um at the sides and 2.16 um at the bottom and top, so it
+keeps the core's 2:1. It is 186.401 x 372.802 um, 69,490.7 um2. The
+floorplan settings give both boxes directly (``DIE_AREA`` and ``CORE_AREA``),
+so the outline no longer follows the netlist.
