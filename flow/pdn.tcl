@@ -42,9 +42,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 # takes both at 0.4 ohm a square. Each snoop-queue macro (16.8 um tall, 6.5
 # mW with its Liberty power and budget) has three M8 pairs over it; with
 # 0.4 um M8 straps and M9 every 21.6 um it still dropped 3.4%, mostly on
-# the M8 run to the nearest M9 strap. The spacings follow the deck's wide
-# metal rule (0.5 um from 0.5 um wide, 1.0 um from 1.0 um wide).
-add_pdn_stripe -grid core -layer M8 -width 0.960 -spacing 0.500 -pitch 5.400 -offset 2.000 \
+# the M8 run to the nearest M9 strap. M8 stays under 0.64 um, because the
+# M6 landing of each climb takes the M8 strap's width and the deck allows
+# no M6 shape taller than that. The spacings follow the deck's wide-metal
+# rule (0.5 um beside 0.5 um wide, 1.0 um beside 1.0 um wide).
+add_pdn_stripe -grid core -layer M8 -width 0.600 -spacing 0.500 -pitch 5.400 -offset 2.000 \
   -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.800 -offset 4.000 \
   -starts_with POWER
