@@ -10,3 +10,6 @@ rtl-place-5-scan-order,2026-12-23,29a13a2 (work tree),3_place,-74.8,-604,-5.4,0,
 rtl-place-6,2026-12-23,711f8f1 (work tree),3_place,-53.2,-717,-4.8,0,,15049
 rtl-place-7-depth8,2026-12-23,6402779,3_place,-50.6,-676.7,-6.7,0,,14065
 rtl-place-8-matched-reference,2026-12-23,4076df1 (work tree),3_place,-58.8,-219.4,-6.7,0,,14143
+route-1-first-signoff (whole run 1),2026-12-23,55b325d (bench of 1374c1b in the work tree),6_final (GDS),29.3 (setup; shift hold -74.8),,-74.8,0,0,14757
+route-1-first-signoff (whole run 2),2026-12-23,9563112,6_final (GDS),40.1,0,7.4,0,0,14711
+route-1-first-signoff (whole run 3),2026-12-23,20b61b5,6_final (GDS),24.3,0,6.1,0,1007 (deck M6.W.2),14610

@@ -11,64 +11,84 @@ the owning head through one of four snoop queues (32x46 SRAMs). The slice is
 built in ASAP7 at 1.0 GHz as one flat level, with the analog team's thermal
 sensor as a black box on the south edge.
 
-![Placed slice](doc/ackee_dir_placed.png)
+![Routed slice](doc/ackee_dir_routed.png)
 
-The picture is the placed design of the run named in the table below
-(`make picture` draws it from the placed DEF).
+The routed design of the run named below, with the signal layers M2 to M7
+shown and the M8/M9 grid hidden (`make picture`, which also draws the placed
+design in `doc/ackee_dir_placed.png`).
 
 ## Status
 
-The RTL, its testbench and protocol models, the constraints and the flow up
-to global placement are in place. The design is not signed off: it has not
-been routed, so no whole sign-off run has been made yet.
+The design is routed to GDS, and the whole sign-off run of commit f729f48
+gave **SIGNOFF PASS**, with every own check passing on the same layout. That
+run was made step by step in a working checkout (the flow to GDS, the
+sign-off run, then `make own-checks`), which is what `make signoff` does in
+one command. The RTL is frozen at commit 8bbd98c and the outline with it
+(Plan, RTL freeze and outline).
 
-Figures come from the CI run of commit 6402779 (`make test` in a fresh clone
-with an empty HOME), recorded in `runs/rtl-place-7-depth8.rst`, unless the
-row says otherwise. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
-typical-only SRAMs and the specification's uncertainty, on the placed design
-before the clock tree; every figure that involves the SRAMs is an estimate.
+Figures come from the whole sign-off run of commit f729f48
+(`signoff run signoff/ackee_dir.toml -j 8 --record`, which gave **SIGNOFF
+PASS**: 28 checks passed, 6 not applicable) and from `make own-checks` on
+the same layout; excerpts of both are in `runs/signoff/ackee_dir_f729f48.txt`
+and the run's figures in `runs/signoff.csv`. Placed figures come from the CI
+run of commit a6b2f7c. Timing is at SS (0.63 V, 100 C) for setup and at SS,
+TT and FF for hold, with extracted parasitics, 5% OCV, 10% on the
+typical-only SRAMs and the specification's uncertainty; every figure that
+involves the SRAMs or their power is an estimate.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | placed worst setup slack -50.6 ps, total -677 ps | open: two path groups named in the run record |
-| Hold | met at FF | -6.7 ps into the SRAMs before hold repair | open: needs the clock tree and hold repair |
+| Core clock | 1.0 GHz at SS | worst setup slack +27.7 ps (func, SS); shift +687 ps | met |
+| Hold | met at every corner | worst +7.1 ps (func, FF); shift +7.7 ps (FF) | met |
 | Host acceptance, sustained workload | at least 99% | 99.1% (`bench_host_rate_pct`) | met |
 | Device-read acceptance | at least 99% | 99.27% (`bench_dev_rate_pct`) | met |
 | Latency, host request to DRAM side | at most 8 cycles | 7 (`bench_latency_cycles`) | met |
-| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 81,465 synthesized at depth 8 (83,815 at 16 in the first synthesis) | depth set to 8 |
-| Outline | 2:1, from 52% starting utilization | 186.401 x 372.802 um, 55.5% placed | not frozen yet |
-| Edges, layers, reserved M7 tracks | as in the requirements | floorplan check: all 17 checks pass | met on the placed design |
-| SLVT share | at most 35% of cells | 5.8% of the placed instances | met before the clock tree |
-| Equivalence, placed netlist to RTL | proved | proved, scan held off | met |
-| Early sign-off run (constraints, taps) | passes | lock, placement, exceptions, sdc, constrained pass | met |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control passed (CI draw of commit 8a7a048) | open, in `signoff/pending` |
+| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 81,465 synthesized at depth 8 (83,815 at 16 in the first synthesis); 101,811 placed standard cells after repair | depth set to 8 |
+| Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2), core 184.194 x 368.28 um | frozen |
+| Utilization | as placed | 57.2% of the core with macros; 38.1% of the free core (own check) | recorded |
+| Static IR drop | at most 3% a rail | 1.70% (10.7 mV) on VDD, 1.62% on VSS | met |
+| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS (own check on the sign-off voltage maps) | met |
+| Sensor interface timing | met | read path +5,417 ps setup at SS; `sel` hold +70.4 ps at FF | met |
+| Clock trees | skew bounded | `clk` skew 28.0 ps, insertion 319 to 347 ps, SRAMs 325 to 337 ps; `clk_reg` 238 to 247 ps (own check) | met |
+| SLVT share | at most 35% of cells | 2.9% by count, 1.9% by area | met |
+| Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the routed DEF | met |
+| Power at SS, workload window | recorded | 150.6 mW, of which 120.5 mW macro budgets and Liberty power | recorded |
+| Routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers (73,379 markers in 15 rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins, since the kit has no LVS deck | met |
+| Antenna | clean | the flow's check finds 0 violations; sign-off's check is not applicable, since the kit has no antenna rules | not judged by sign-off |
+| Equivalence (layout to synthesis and to RTL) | proved | proved, scan held off | met |
+| Scan | every chain shifts | 17 chains (16 of 1,087 to 1,088 flops on `clk`, 71 on `clk_reg`) all pass the shift run | met |
+| Reset | no control output unknown after reset | 10 control outputs known for 600 cycles from an all-X start | met |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.34% of branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | met |
 | Protocol models | pass, under 5 minutes each | messages 166 s, pipeline 294 s; 18 of 18 fault switches caught | met (commit edef69b) |
-| Static IR, power, DRC, LVS, routed timing | as in the requirements | not run: no routed design yet | open |
-| Sign-off | SIGNOFF PASS | not run as a whole | open |
+| Placed setup slack before the tree | within about 50 ps | -82.7 ps (CI run of commit a6b2f7c); met after the tree's repair | see below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit f729f48) | met |
 
-What is closed: the specification, the review table, both protocol models, the
-full RTL with its testbench (all twelve runs pass), the sensor views, the
-constraints of both modes, synthesis, and the flow through global placement
-with scan flops, stitched chains, the power grid and the M7 reservation.
+The slice is one flat level, so there is no flat timing across a hierarchy to
+join: sign-off times the whole layout at once, and no own script for it is
+needed.
 
-What is open: the last 50 ps of placed setup slack, the mutant bar (survivors
-below), clock trees, routing, GDS and the whole sign-off run, coverage, the
-RTL freeze and the frozen outline. The timing, bench, mutant and layout
-figures in the table were reproduced by the CI run of commit 8a7a048, whose
-RTL is that of commit 6402779.
+What is closed: the specification, the review table, both protocol models,
+the full RTL (frozen) with its testbench, the sensor views, the constraints of
+both modes, synthesis, the flow from synthesis to GDS (scan flops and chains
+by location, clock trees with SRAMs on the register tree, routing on M2 to M7
+with the reserved M7 tracks kept free, fill, GDS), the own checks and their
+self-tests, coverage in CI, and every sign-off check but those listed open.
 
-Surviving mutants of the all-modules draw in the CI run of commit 8a7a048
-(`build/signoff/function/mutants/mutants.csv`), and the reason each is not
-caught yet:
+What is open: the fairness gap DR-25 in the review table (a device read behind host
+recalls that keep a head at one free entry), and the placed setup slack before
+the clock tree, which misses by 82.7 ps on two path groups that the tree's
+repair closes: the bank's barrier compare into `dev_result` and
+`host_result`, and the device stage-1 line into `recall_check.dev_q`. The
+frozen RTL keeps them, since the routed design meets timing at every corner.
+The locked limits carry no outline; it is fixed in the floorplan settings.
 
-| Place | Change | Why it survives |
-|---|---|---|
-| `rtl/hold_queue.sv:426` | constant bit in `entry == ENTRY_W'(e)` of the linked map | needs two recalls answered in one cycle with a held header younger than three of the other's; no bench case yet |
-| `rtl/device_port.sv:354` | bit 6 of `link_recall_next` inverted | needs a re-owned line and a queued device read landing in device entry 6; no bench case yet |
-| `rtl/tracker_bank.sv:224` | bit 4 of an offered entry stuck at 0 | at depth 8 that bit is always 0; the prover did not run, so it counts as a survivor |
-| `rtl/tracker_bank.sv:294` | `wait_way[0]` stuck at 0 | changes which head a free wait names; no bench case yet |
-| `rtl/hold_queue.sv:182` | `state[i] == HOLD_PIPE` constant bit | appears to change only how long a held header waits, which the specification does not bound (a reading of the RTL, not a proof) |
-| `rtl/tracker_bank.sv:265` | bit 0 of `victim_head` stuck at 0 | a victim of head 1 or 3 recalled from the wrong head; no bench case yet |
+Mutants that survive the all-modules draw of the whole run (29 of 30 caught,
+19 of 20 in control logic), with the reasons in `tb/README.rst`: the
+comparison of entry 7 as entry 6 in the hold queue's linked map
+(`rtl/hold_queue.sv:426`) and the inverted `want_again` of head 3
+(`rtl/recall_table.sv:317`), both of which only move a replay by a cycle or
+two, which the ports do not show.
 
 ## Documents
 
@@ -87,18 +107,34 @@ caught yet:
 ## Running it
 
 `make test` is the test command, and what CI runs (`.ci/run` installs its
-packages and calls it). It runs the sign-off command's lock, design, bench
-and mutant checks, synthesis and the flow through global placement, the
-equivalence proof of the placed netlist against the RTL, the early sign-off
-run on the placed DEF, and the floorplan check with its bad case. Other
-targets: `make model` (the protocol models, outside CI, about 15 minutes),
-`make unit` (the register-block unit bench), `make picture`, and
-`make signoff` (the whole sign-off run, which needs a routed design).
+packages and calls it, about 7 minutes). It runs the sign-off command's lock,
+design, bench, coverage and mutant checks, the four-state reset run and its
+bad case, synthesis and the flow through global placement, the equivalence
+proof of the placed netlist against the RTL, the early sign-off run on the
+placed DEF, the floorplan check, and every own check on its bad case.
+
+`make signoff` builds the layout from the RTL to GDS (about 2 minutes on 8
+threads), runs the whole sign-off (about 25 minutes, up to 36 GB) and then the
+project's own checks, and fails if any part failed:
+
+| Own check | Target | Bar |
+|---|---|---|
+| scan shift through every chain of the routed netlist | `make scan-shift` | every chain shifts its length with its polarity |
+| four-state run: control outputs known after the minimum resets | `make reset-x` | 10 outputs never X or Z for 600 cycles |
+| SLVT share | `make check-slvt` | at most 35% of the cells |
+| static drop at the sensor's supply pins, from the sign-off voltage maps | `make check-sensor-ir` | at most 6.3 mV (1%) |
+| no shape on a reserved M7 track | `make check-m7-tracks` | none |
+| utilization of the free core | `make check-utilization` | at most 80% |
+| clock skew and insertion delay | `make check-clocks` | skew at most 80 ps on `clk`, insertion at most 400 ps |
+| floorplan, pins, layers and chains | `make check-floorplan` | 17 checks |
+
+Each has a `-selftest` target that passes only when the check rejects its bad
+case in `tests/cases/`. Other targets: `make model` (the protocol models,
+outside CI, about 15 minutes), `make unit` (the register-block unit bench) and
+`make picture`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, OpenROAD with the OpenROAD flow scripts (`$FLOW_HOME`) and the
 ASAP7 kit, rumur for the models, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`. Build outputs go to `build/`.
 
-The slice is one flat level, so there is no flat timing across a hierarchy to
-join: sign-off times the whole layout at once.
