@@ -19,11 +19,12 @@ design in `doc/ackee_dir_placed.png`).
 
 ## Status
 
-The design is routed to GDS, and the whole sign-off run of commit f729f48
-gave **SIGNOFF PASS**, with every own check passing on the same layout. That
-run was made step by step in a working checkout (the flow to GDS, the
-sign-off run, then `make own-checks`), which is what `make signoff` does in
-one command. The RTL is frozen at commit 8bbd98c and the outline with it
+The design is **signed off**. `make signoff` from a fresh clone of commit
+eab66c2 with an empty HOME rebuilt the layout from the RTL to GDS, and the
+whole sign-off run gave SIGNOFF PASS (28 checks passed; lock is N/A outside
+the project's own checkout). Every own check then passed, and the run's
+figures equalled those recorded from the run of commit f729f48 (the record
+check, 21 of 21). The RTL is frozen at commit 8bbd98c and the outline with it
 (Plan, RTL freeze and outline).
 
 Figures come from the whole sign-off run of commit f729f48
