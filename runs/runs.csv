@@ -13,3 +13,5 @@ rtl-place-8-matched-reference,2026-12-23,4076df1 (work tree),3_place,-58.8,-219.
 route-1-first-signoff (whole run 1),2026-12-23,55b325d (bench of 1374c1b in the work tree),6_final (GDS),29.3 (setup; shift hold -74.8),,-74.8,0,0,14757
 route-1-first-signoff (whole run 2),2026-12-23,9563112,6_final (GDS),40.1,0,7.4,0,0,14711
 route-1-first-signoff (whole run 3),2026-12-23,20b61b5,6_final (GDS),24.3,0,6.1,0,1007 (deck M6.W.2),14610
+signoff-f729f48 (whole run 4),2026-12-23,f729f48,6_final (GDS; SIGNOFF PASS),27.7,0,7.1,0,0,14754
+make-signoff-eab66c2 (fresh clone; whole run 5),2026-12-23,eab66c2,6_final (GDS; SIGNOFF PASS; record 21 of 21),27.7,0,7.1,0,0,14754

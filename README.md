@@ -82,7 +82,6 @@ the clock tree, which misses by 82.7 ps on two path groups that the tree's
 repair closes: the bank's barrier compare into `dev_result` and
 `host_result`, and the device stage-1 line into `recall_check.dev_q`. The
 frozen RTL keeps them, since the routed design meets timing at every corner.
-The locked limits carry no outline; it is fixed in the floorplan settings.
 
 Mutants that survive the all-modules draw of the whole run (29 of 30 caught,
 19 of 20 in control logic), with the reasons in `tb/README.rst`: the
