@@ -14,7 +14,7 @@ include tests/scan/scan.mk
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test function model unit signoff own-checks picture
+.PHONY: test function model unit signoff own-checks picture timing-excerpt
 
 test: function reset-x reset-x-selftest place equivalence early check-floorplan \
   check-floorplan-selftest checks-selftest
@@ -39,8 +39,16 @@ signoff: final
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory timing-excerpt || failed="$$failed timing-excerpt"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off run and every own check passed"
+
+# Worst setup path at SS and hold path at FF of the sign-off run, and the ten
+# worst endpoints of each path group
+timing-excerpt:
+	@mkdir -p build/reports
+	python3 scripts/timing_excerpt --run $(SIGNOFF_OUT)/$(DESIGN_NAME) > build/reports/timing_excerpt.txt
+	@head -3 build/reports/timing_excerpt.txt
 
 own-checks:
 	@failed=""; \
