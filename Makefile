@@ -49,9 +49,10 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# README pictures of the placed and the routed design
-picture: $(PLACED_DEF) $(RESULTS)/6_final.def
-	PLACED_DEF=$(PLACED_DEF) PICTURE=doc/ackee_dir_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
-	PLACED_DEF=$(RESULTS)/6_final.def PICTURE=doc/ackee_dir_routed.png SHOW_ROUTING=1 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1)
+# README picture of the routed design: cells by unit, macros, the sensor's
+# halo and the pins, without the power grid
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+picture: $(RESULTS)/6_final.def
+	$(PICTURE_PYTHON) flow/picture.py --def $< $(CHECK_LEFS) --out doc/ackee_dir.png \
+	  > $(FLOW_BUILD)/picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/picture.log

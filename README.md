@@ -11,11 +11,13 @@ the owning head through one of four snoop queues (32x46 SRAMs). The slice is
 built in ASAP7 at 1.0 GHz as one flat level, with the analog team's thermal
 sensor as a black box on the south edge.
 
-![Routed slice](doc/ackee_dir_routed.png)
+![Routed slice](doc/ackee_dir.png)
 
-The routed design of the run named below, with the signal layers M2 to M7
-shown and the M8/M9 grid hidden (`make picture`, which also draws the placed
-design in `doc/ackee_dir_placed.png`).
+The routed design of commit f729f48, drawn by `make picture` without the power
+grid or the wires. Registers are coloured by the unit in their names, and the
+other cells by the unit of the nearest register in the netlist. Black marks
+are clock buffers. The ticks along the edges are the pins, grouped by
+interface, and the dashed box is the sensor's 5 um halo.
 
 ## Status
 
