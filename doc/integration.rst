@@ -1,70 +1,531 @@
 Integration notes
 =================
 
+Ackee-DIR is one flat block, 186.401 um wide and 372.802 um tall, with its
+origin at the lower left corner and its core from (1.080, 2.160) to (185.274,
+370.440) um. Signals are routed on M2 to M7, and M8 and M9 carry only the power
+grid, whose M9 straps are the supply pins. Host requests, snoops and responses
+enter on the west edge, the DRAM side and the device reads on the east edge,
+and the register port on the north edge. The thermal sensor is placed inside
+the block near its south edge.
+
 These notes are for the team that places the slice in the expander. The
-behaviour at the ports is in the interface specification, and the design in
-the slice plan. Here we list what the slice expects of its neighbours, what
-the hand-off views assume, and where they rest on estimates.
+behaviour at the ports is in the interface specification, and the design in the
+slice plan. The views for the top level (LEF, Liberty, SDC, SPEF and netlists)
+are written by ``make handoff``, and the README lists its files.
+
+Figures in a column or table marked *as built* come from the whole sign-off run
+of the layout of commit f729f48 (``signoff run signoff/ackee_dir.toml -j 8
+--record``, which gave SIGNOFF PASS) and from the project's own checks on the
+same layout. A later run replaces them in those places only. Every other
+figure is a requirement or a setting of the constraints and the flow.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The west and east pins are spread over
+the hub band between the bank rows (y = 177.9 to 273.3 um), so that they face
+the units that use them. Within a group, the bits run from bit 0 at the south
+or west end upwards.
+
+.. list-table:: West edge, M4, 0.084 x 0.024 um pins at a 0.192 um pitch
+   :header-rows: 1
+
+   * - Group, south to north
+     - Ports
+     - Pins
+     - y (um)
+   * - head 0
+     - ``rsp0_valid``, ``rsp0_msg``, ``snp0_valid``, ``snp0_credit``, ``snp0_msg``
+     - 99
+     - 177.996 to 196.716
+   * - head 1
+     - the same ports of head 1
+     - 99
+     - 196.908 to 215.676
+   * - host requests
+     - ``host_req_valid``, ``host_req_hdr``, ``host_req_ready``, ``host_rwd_ready``
+     - 99
+     - 215.868 to 235.356
+   * - core controls, between ``host_req_hdr[47]`` and ``[48]``
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - 225.228 to 225.804
+   * - head 2
+     - the same ports of head 2
+     - 99
+     - 235.548 to 254.268
+   * - head 3
+     - the same ports of head 3
+     - 99
+     - 254.460 to 273.228
+
+The scan ports of chains 0 to 15 are on the west edge too, on M6, at the
+heights listed under Scan.
+
+.. list-table:: East edge, M4, 0.084 x 0.024 um pins at about 0.5 um (0.480 and 0.528 um in turn)
+   :header-rows: 1
+
+   * - Group, south to north
+     - Ports
+     - Pins
+     - y (um)
+   * - DRAM side
+     - ``dram_req_ready``, ``dram_req_valid``, ``dram_req_hdr``
+     - 106
+     - 178.140 to 231.132
+   * - device reads
+     - ``dev_req_valid``, ``dev_req_ready``, ``dev_gnt_valid``, ``dev_req_hdr``,
+       ``dev_gnt_tag``
+     - 83
+     - 231.660 to 273.084
+
+.. list-table:: North edge, M5, 0.024 x 0.084 um pins at a 0.288 um pitch
+   :header-rows: 1
+
+   * - Group, west to east
+     - Ports
+     - Pins
+     - x (um)
+   * - register port and chain 16
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_in[16]``, ``scan_out[16]``
+     - 87
+     - 80.796 to 105.564
+
+Every port meets a buffer of its own before any logic. The timing holds for inputs
+driven like a ``BUFx4_ASAP7_75t_R`` and for a 5 fF load on every output, so a
+neighbour that drives more weakly or loads more heavily must take the
+difference out of its budget.
+
+Timing at the ports
+-------------------
+
+The budgets are the part of the cycle that belongs outside the slice. They
+count from the mean arrival of the clock at the slice's registers, not from the
+clock pin. An input may therefore arrive at its pin as late as its budget after
+that edge, and an output leaves the slice early enough for a path of its budget
+outside. The minimum budgets are 0, so an input must not change before the
+edge reaches the slice's registers. The last two columns show the margin that
+the slice leaves inside.
+
+.. list-table:: Port budgets in functional mode (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input budget
+     - Output budget
+     - As built, setup slack at SS (in, out)
+     - As built, hold slack at FF (in, out)
+   * - host requests
+     - ``clk``
+     - 400
+     - 400
+     - 83.5, 258.4
+     - 14.6, 102.4
+   * - DRAM side
+     - ``clk``
+     - 500
+     - 500
+     - 27.7, 155.4
+     - 26.9, 53.1
+   * - device reads
+     - ``clk``
+     - 450
+     - 450
+     - 225.7, 280.9
+     - 18.7, 56.3
+   * - snoops and responses
+     - ``clk``
+     - 450
+     - 450
+     - 286.9, 249.0
+     - 20.5, 52.0
+   * - register port
+     - ``clk_reg``
+     - 3,500
+     - 3,500
+     - 5,470.7, 5,987.6
+     - 7.1, 51.4
+
+The worst path of the whole slice is the DRAM side's input, from
+``dram_req_ready`` into ``dram_req_valid``, so that budget has the least room
+to grow. Hold is worst at FF for every interface.
+
+Three kinds of port have a bound instead of a budget. ``rst_n`` and
+``rst_reg_n`` must reach their synchronizers within one period of their clock
+(1,000 and 10,000 ps), and the scan ports are held to 1,000 ps in functional
+mode, where nothing uses them. Paths between ``clk`` and ``clk_reg`` are held
+to 1,000 ps and have no hold check, because the clocks are asynchronous and
+meet only at handshake synchronizers.
+
+Clocks
+------
+
+The slice has its own clock trees, built from each clock pin. The SRAMs sit on
+the register tree of ``clk``.
+
+.. list-table:: Clocks as built
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``clk_reg``
+   * - period
+     - 1,000 ps
+     - 10,000 ps
+   * - uncertainty assumed, setup and hold
+     - 30 and 8 ps
+     - 300 and 8 ps
+   * - mean insertion delay at SS, TT and FF (sign-off)
+     - 309.3, 220.4 and 170.3 ps
+     - 232.5, 166.7 and 129.1 ps
+   * - insertion delay at the registers, late, SS (own check)
+     - 319.1 to 347.2 ps
+     - 238.4 to 246.8 ps
+   * - insertion delay at the macros, late, SS (own check)
+     - 325.2 to 336.8 ps (SRAMs)
+     - 238.4 ps (sensor)
+   * - skew over the registers (own check)
+     - 28.0 ps
+     - 8.4 ps
+   * - largest offset of a port register from the mean, SS (sign-off)
+     - 10.0 ps
+     - 2.0 ps
+   * - worst clock slew at a register, TT (sign-off)
+     - 28.5 ps
+     - below 28.5 ps
+
+The top level must supply ``clk`` at 1.0 GHz and ``clk_reg`` at 100 MHz, each
+with its jitter and the top's own skew inside the uncertainty above. Because the
+budgets count from the mean insertion delay, the top's tree should bring the
+edge to ``clk`` that much earlier than to the neighbours' registers. For
+example, if the DRAM scheduler's registers see the edge at time T, the edge
+should reach the slice's ``clk`` pin at T - 309 ps at SS. The slice's delay
+shrinks to 170 ps at FF, so a top-level tree of the same kit's buffers follows
+it best. Any difference between the two trees comes out of the port budgets, at
+setup in one direction and at hold in the other.
+
+Both clocks must run while either reset is asserted. ``clk`` and ``clk_reg``
+need no phase relation. For scan shift the tester drives both pins at 200 MHz
+from separate channels.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is synchronized inside the
+slice on both edges by two flip-flops, so the top may assert and release it at
+any point in the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the whole core, then the tracker by its initialization walk
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - the register block and the sensor interface
+
+After ``rst_n`` rises, the readies stay low for about 260 ``clk`` cycles while
+the banks clear their rows and the core takes a copy of the configuration,
+provided that ``clk_reg`` runs and ``rst_reg_n`` is released.
+The first register access is taken at the third rising edge of ``clk_reg``
+after ``rst_reg_n`` rises. With ``test_mode`` high the reset ports drive the
+registers directly, past the synchronizers, and must then stay steady while the
+tester shifts.
 
 What the neighbours must do
 ---------------------------
 
-CXL.mem transaction layer
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The transaction layer, the DRAM scheduler and the device agents share state
+with the slice, and it relies on them for the following.
 
 * ``rst_n`` clears recall numbers, BITags and snoop credits, which the heads
-  hold too. Assert it together with the transaction layer's reset and the links
-  of all four heads, never alone while the links carry traffic.
-* Each head starts with 4 snoop credits for this slice after reset. Return a
-  credit only for a BISnp that has been taken out of the head's buffer. Pulses
-  that the slice would count above 4 are dropped and counted in
-  ``ERR_CREDIT``.
-* Send a head's BIRsp for a line only after its writeback of that line, if
-  any, has completed. The slice orders a device read behind writes that it has
-  seen, and a writeback still on the link is not one of them.
-* Answer every BISnpInv with BIRspI once the line is invalid in the head. Any
-  other response state is counted and leaves the recall open.
-* The host header may change while valid is high and no ready has taken it,
-  as on the CXL link. Req and RwD headers share the wires and have a ready
-  each.
+  hold too. It must be asserted together with the transaction layer's reset and
+  the links of all four heads, never alone while the links carry traffic.
+* Each head starts with 4 snoop credits for this slice after reset, and returns
+  a credit only for a BISnp that it has taken out of its buffer. Pulses that
+  the slice would count above 4 are dropped and counted in ``ERR_CREDIT``.
+* A head sends its BIRsp for a line only after its writeback of that line, if
+  any, has completed. The slice orders a device read behind the writes that it
+  has seen, and a writeback still on the link is not one of them.
+* Every BISnpInv is answered with BIRspI once the line is invalid in the head.
+  Any other response state is counted and leaves the recall open.
+* The host header may change while valid is high and no ready has taken it, as
+  on the CXL link. Req and RwD headers share the wires and have a ready each.
+* ``dram_req_hdr[95:0]`` is the host header unchanged and ``[103:96]`` the
+  lookup result. ``dram_req_valid`` holds its header until ``dram_req_ready``,
+  and backpressure stalls the RwD path first, then the Req path. The scheduler
+  returns a BIConflictAck only behind every completion for that line that it
+  was given earlier.
+* A device read is a request for permission. The agent reads DRAM itself once
+  ``dev_gnt_valid`` returns its tag, and grants can come out of request order.
+* The register port takes one access at a time.
 
-DRAM scheduler
-~~~~~~~~~~~~~~
+Scan
+----
 
-* ``dram_req_hdr[95:0]`` is the host header unchanged, and ``[103:96]`` the
-  lookup result. A BIConflict arrives as a header like any other. The
-  scheduler must return its BIConflictAck behind every completion for that
-  line that it was given earlier.
-* ``dram_req_valid`` holds its header until ``dram_req_ready``. Backpressure
-  stalls the slice's RwD path, and then its Req path.
+Scan uses the kit's muxed-D flip-flops in 17 chains that never cross a clock
+domain. Chains 0 to 15 are horizontal bands of the ``clk`` flops, south to
+north, and each starts and ends at the west edge at the height of its band.
+Chain 16 holds the ``clk_reg`` flops and has its pins with the register port.
+Each flop passes its inverted output to the next one, so a chain with an odd
+number of flops delivers the complement of the data shifted in.
 
-Device agents
-~~~~~~~~~~~~~
+.. list-table:: Scan chains, as built (scan shift run on the routed netlist)
+   :header-rows: 1
 
-A device read is a request for permission. The agent reads DRAM itself once
-``dev_gnt_valid`` returns its tag. Grants can come out of request order.
+   * - Chain
+     - ``scan_in`` (um)
+     - ``scan_out`` (um)
+     - Clock
+     - Flops
+     - ``scan_out`` gives
+   * - 0
+     - west, y = 13.200
+     - west, y = 14.160
+     - ``clk``
+     - 1,088
+     - the data
+   * - 1
+     - west, y = 36.176
+     - west, y = 37.200
+     - ``clk``
+     - 1,088
+     - the data
+   * - 2
+     - west, y = 59.216
+     - west, y = 60.176
+     - ``clk``
+     - 1,087
+     - the complement
+   * - 3
+     - west, y = 82.192
+     - west, y = 83.216
+     - ``clk``
+     - 1,088
+     - the data
+   * - 4
+     - west, y = 105.232
+     - west, y = 106.256
+     - ``clk``
+     - 1,088
+     - the data
+   * - 5
+     - west, y = 128.272
+     - west, y = 129.232
+     - ``clk``
+     - 1,087
+     - the complement
+   * - 6
+     - west, y = 151.248
+     - west, y = 152.272
+     - ``clk``
+     - 1,088
+     - the data
+   * - 7
+     - west, y = 174.288
+     - west, y = 175.312
+     - ``clk``
+     - 1,087
+     - the complement
+   * - 8
+     - west, y = 197.328
+     - west, y = 198.288
+     - ``clk``
+     - 1,088
+     - the data
+   * - 9
+     - west, y = 220.304
+     - west, y = 221.328
+     - ``clk``
+     - 1,088
+     - the data
+   * - 10
+     - west, y = 243.344
+     - west, y = 244.368
+     - ``clk``
+     - 1,087
+     - the complement
+   * - 11
+     - west, y = 266.384
+     - west, y = 267.344
+     - ``clk``
+     - 1,088
+     - the data
+   * - 12
+     - west, y = 289.360
+     - west, y = 290.384
+     - ``clk``
+     - 1,088
+     - the data
+   * - 13
+     - west, y = 312.400
+     - west, y = 313.424
+     - ``clk``
+     - 1,087
+     - the complement
+   * - 14
+     - west, y = 335.440
+     - west, y = 336.400
+     - ``clk``
+     - 1,088
+     - the data
+   * - 15
+     - west, y = 358.416
+     - west, y = 359.440
+     - ``clk``
+     - 1,087
+     - the complement
+   * - 16
+     - north, x = 105.276
+     - north, x = 105.564
+     - ``clk_reg``
+     - 71
+     - the complement
 
-Register port and clocks
-~~~~~~~~~~~~~~~~~~~~~~~~
+The west scan pins are on M6, 0.070 x 0.032 um, clear of the M4 pins. Chain
+16's pins are on M5 like the rest of the north edge.
 
-``clk_reg`` is asynchronous to ``clk`` and must keep running while either
-reset is asserted, as must ``clk``. ``rst_n`` must be at least 8 ``clk``
-cycles long and ``rst_reg_n`` at least 4 ``clk_reg`` cycles. The register port
-takes one access at a time, and the first one three ``clk_reg`` edges after
-``rst_reg_n`` rises.
+While shifting, ``scan_en`` and ``test_mode`` are high, every clock gate is
+open and the tester holds the functional inputs and both resets. The shift
+period of 5,000 ps is split as follows, and the slice meets its share with
+room to spare.
 
-Pins and layers
----------------
+.. list-table:: Shift budget (ps)
+   :header-rows: 1
 
-Host requests, snoops and responses are on the west edge; the DRAM side and
-device reads on the east edge; the register port on the north edge. Signals
-use M1 to M7, and one M7 track in three (every third track of the 0.064 um
-grid) is left free across the whole outline for the DRAM controllers'
-read-data buses. M8 and M9 carry power, and the block's supply pins are its M9
-straps.
+   * - Part
+     - Budget
+     - As built, setup slack at SS
+     - As built, hold slack at FF
+   * - tester skew, pads and top-level route to ``scan_in``
+     - 2,000
+     -
+     -
+   * - inside the slice, from any scan pin to the first or last flop
+     - 3,000
+     - 2,729 (``scan_in``), 2,775 (``scan_out``)
+     - 7.7 (``scan_in``), 44.8 (``scan_out``)
+   * - ``scan_out`` through the top level and pads to the tester
+     - 2,000
+     -
+     -
 
-Thermal sensor views
---------------------
+``scan_en`` and ``test_mode`` are constants in each mode, so no check times
+their switching. The tester must let ``scan_en`` settle before the first shift
+edge and before the capture edge. A capture with ``test_mode`` high is timed by
+neither mode.
+
+Power
+-----
+
+The supply pins are the M9 straps, which run the height of the core, and the
+top level's grid connects to them.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (x, um)
+     - Extent (y, um)
+   * - ``VDD``
+     - M9
+     - 17
+     - 1.600
+     - 10.800
+     - 5.080 to 177.880
+     - 2.151 to 370.449
+   * - ``VSS``
+     - M9
+     - 17
+     - 1.600
+     - 10.800
+     - 7.680 to 180.480
+     - 2.151 to 370.449
+
+Below them, M8 straps of 0.600 um run east to west in pairs every 5.400 um
+(``VDD`` at y = 4.160 um and ``VSS`` at 5.260 um first), and M5 straps and
+the M1 and M2 rails feed the cells. The slice routes no signal on M8 or M9, but
+a top-level wire over the slice on those layers must keep clear of the straps.
+
+The block's own static drop is measured with ideal supplies at its M9 straps,
+at SS (0.63 V) with the power of the workload window. The drop of the top
+level's grid up to those straps adds to it.
+
+.. list-table:: Static drop, as built
+   :header-rows: 1
+
+   * - Where
+     - ``VDD``
+     - ``VSS``
+   * - worst in the block (sign-off)
+     - 10.7 mV, 1.70%, at the snoop queue macro of head 1 (42.8, 211.6 um)
+     - 10.2 mV, 1.62%, at a ``clk`` leaf buffer (47.7, 246.8 um)
+   * - at the sensor's supply pins (own check, limit 6.3 mV)
+     - 0.87 mV
+     - 0.71 mV
+
+The top must hold its grid's share within what the chip allows, less the
+block's own drop. For example, if the chip allows 3% (18.9 mV) from the supply
+to any cell, as the specification allows the slice, the top may drop at most
+8.2 mV on ``VDD`` and 8.7 mV on ``VSS`` up to the slice's straps. If the
+sensor's 1% (6.3 mV) counts from the chip's supply as well, the straps near the
+sensor (x = 73 to 113 um) may drop at most 5.4 mV on ``VDD`` and 5.6 mV on
+``VSS``.
+
+Reserved M7 tracks
+------------------
+
+One M7 track in three is left free across the whole outline for the DRAM
+controllers' read-data buses, which cross the slice. The slice's own M7 wires
+and power vias use the other two tracks of each step (x = 0.080 and 0.144 um
+plus multiples of 0.192 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - direction and extent
+     - vertical, over the whole die height (y = 0 to 372.802 um)
+   * - first track
+     - x = 0.016 um from the die's west edge
+   * - pitch
+     - 0.192 um, every third track of the kit's 0.064 um M7 grid
+   * - count
+     - 971, the last at x = 186.256 um
+   * - keep-out
+     - no shape of the slice within 0.048 um of a track's centre line, which
+       leaves a 0.032 um wire at the 0.032 um spacing
+   * - as built (own check)
+     - 0 shapes over a reserved track
+
+The reserved tracks fall on the top level's M7 grid when the slice's x origin
+is a whole multiple of 0.064 um from the top's origin and the top keeps the
+kit's M7 offset of 0.016 um. The buses then run at 0.016 um plus multiples of
+0.192 um from the slice's origin.
+
+Thermal sensor
+--------------
+
+The sensor's origin is at (78.138, 15.120) um, unrotated, so it covers x =
+78.138 to 108.138 um and y = 15.120 to 39.120 um. Its lower edge is raised from
+the required 15 um to the next row boundary, which is also on the M4 grid, so
+the sensor stays on the placement grid and its pins on track. A 5 um halo and a
+placement blockage over the same area, from (73.138, 10.120) to (113.138,
+44.120) um, keep every cell away from it. M1 to M4 are closed over the sensor
+but for a 0.12 um band on M4 along its north edge, where its signal pins are,
+and its supply pins take their own via stacks from M5 to the M8 straps.
 
 The sensor is a black box. Its LEF and Liberty are written by the project from
 the requirements' figures, and where a figure is not given we chose the safe
@@ -79,30 +540,65 @@ side.
    * - size, pins
      - 30 x 24 um, pins on M4 and M5
      - signal pins on M4 along the north edge, supply pins as M5 stripes at
-       both sides; M1 to M3 blocked over the whole outline, M4 too except a
+       both sides, M1 to M3 blocked over the whole outline, M4 too except a
        0.072 um clearance round each pin
    * - outputs
      - valid 3.5 ns after the clock pin
-     - 3.5 ns for setup; 0 ns for hold, since no minimum is given; at most
-       15 fF load, with twice the transition of the kit's BUFx2
+     - 3.5 ns for setup and 0 ns for hold, since no minimum is given, with at
+       most 15 fF load and twice the transition of the kit's ``BUFx2``
    * - inputs
      - 2 ns setup
-     - 200 ps hold on ``sel``; 2 fF on ``sel`` and 4 fF on ``clk``
+     - 200 ps hold on ``sel``, 2 fF on ``sel`` and 4 fF on ``clk``
    * - power
      - 2 mA from the core supply
-     - not in the Liberty views; sign-off counts it once, as the 1.26 mW
-       macro budget
+     - not in the Liberty views, counted once by sign-off as a 1.26 mW macro
+       budget
    * - corners
      - none
      - the same timing at SS, TT and FF
 
-Placement puts the sensor's origin on the 0.048 um M4 grid, so its lower edge
-sits at 15.024 um rather than exactly 15 um, to keep its pins on track.
+.. list-table:: Sensor interface, as built
+   :header-rows: 1
+
+   * - Check
+     - Slack
+   * - read path (``valid`` into ``SENSOR_CODE``), setup at SS
+     - 5,417 ps
+   * - ``sel`` into the sensor, hold at FF
+     - 70.4 ps
 
 Estimates
 ---------
 
-The kit's ``fakeram_256x128`` and ``fakeregfile_32x46`` have a typical
-Liberty view only. Their timing carries a 10% derate, and every timing and
-power figure that involves them is an estimate. Their power at sign-off is
-the requirements' budget (3 mW and 1 mW a macro), not a measurement.
+The kit's ``fakeram_256x128`` and ``fakeregfile_32x46`` have a typical Liberty
+view only, which every corner uses with a 10% derate either way. Every timing
+figure of a path through them is an estimate. Their power comes from the same
+views, and sign-off adds the requirements' budget of each macro on top, so the
+macro power counts both. The sensor's power is its budget alone. Because the
+static drop follows from this power, it is an estimate too.
+
+.. list-table:: Power at SS over the workload window (694 to 3,694 ns), as built
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - standard cells and clock trees
+     - 30.1
+   * - SRAMs from their Liberty views (2.82 a bank, 5.51 a snoop queue)
+     - 67.2
+   * - budgets (3.0 a bank, 1.0 a snoop queue, 1.26 for the sensor)
+     - 53.3
+   * - total
+     - 150.6
+
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+What the GDS leaves out
+-----------------------
+
+In the slice's GDS the 16 ``fakeram_256x128``, the 4 ``fakeregfile_32x46`` and
+the sensor are empty references, cells by name with no shapes. The top level
+must put the memories' and the sensor's own layouts in their place before its
+DRC and LVS. Sign-off traced the slice's metal to the LEF pins of these
+cells, since the kit has no LVS deck, and its DRC saw nothing inside them.

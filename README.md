@@ -99,7 +99,7 @@ two, which the ports do not show.
 |---|---|
 | `doc/plan.rst` | the specification of the design: pipeline, units, memories, clocks |
 | `doc/interface.rst` | everything seen at the ports and registers |
-| `doc/integration.rst` | what the neighbours must do, and the sensor views' assumptions |
+| `doc/integration.rst` | for the top level: pins and budgets, clocks, resets, scan chains, supply, reserved M7 tracks, the sensor and the estimates |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `model/README.rst` | the protocol models, their sizes and findings |
 | `tb/README.rst` | the testbench runs and what they check |
