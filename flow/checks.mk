@@ -49,9 +49,13 @@ check-slvt-selftest:
 check-sensor-ir:
 	@$(call run_check,check_sensor_ir,--def $(CHECK_DEF) --lef views/thermal_sensor.lef --maps $(CHECK_IR_DIR))
 
+# Two bad cases: a drop over the bar, and maps whose sensor rows are not at
+# the terminal nodes of the DEF's pin shapes.
 check-sensor-ir-selftest:
 	@$(call reject,check_sensor_ir,--def tests/cases/check_sensor_ir_bad/placed.def \
 	  --lef views/thermal_sensor.lef --maps tests/cases/check_sensor_ir_bad)
+	@$(call reject,check_sensor_ir,--def tests/cases/check_sensor_ir_stale/placed.def \
+	  --lef views/thermal_sensor.lef --maps tests/cases/check_sensor_ir_stale)
 
 check-m7-tracks:
 	@$(call run_check,check_m7_tracks,--def $(CHECK_DEF) --lef $(TECH_LEF_FILE) $(CHECK_M7_OPTIONS))

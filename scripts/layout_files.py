@@ -250,6 +250,46 @@ def transform(rect, orient, width, height):
             max(p[0] for p in points), max(p[1] for p in points))
 
 
+def placed_supply_pins(library, design, master):
+    """The one instance of a macro master, its placed outline and the die
+    coordinates (um) of its supply pin shapes:
+    (name, outline, {pin: (use, [(layer, x0, y0, x1, y1)])})."""
+    found = [(name, c) for name, c in design["components"].items() if c["master"] == master]
+    if len(found) != 1:
+        raise LayoutError(f"{len(found)} instances of {master} in the DEF, not one")
+    name, component = found[0]
+    macro = library["macros"].get(master)
+    if macro is None:
+        raise LayoutError(f"no LEF for {master}")
+    if component["location"] is None:
+        raise LayoutError(f"{name} is not placed")
+    units = design["units"]
+    width, height = macro["size"]
+    x, y = (value / units for value in component["location"])
+    box = transform((0.0, 0.0, width, height), component["orient"], width, height)
+    outline = (x + box[0], y + box[1], x + box[2], y + box[3])
+    pins = {}
+    for pin, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        shapes = macro["pins"].get(pin)
+        if not shapes:
+            raise LayoutError(f"the {master} LEF has no {pin} shapes")
+        placed = []
+        for layer, *rect in shapes:
+            x0, y0, x1, y1 = transform(rect, component["orient"], width, height)
+            placed.append((layer, x + x0, y + y0, x + x1, y + y1))
+        pins[pin] = (use, placed)
+    return name, outline, pins
+
+
+def terminal_node(shapes):
+    """Where the power grid solver puts an instance terminal's own node: the
+    mean of its pin shapes' centres (um). The solver draws the instance's
+    current there and ties the node to every shape near its centre."""
+    x = sum(shape[1] + shape[3] for shape in shapes) / (2 * len(shapes))
+    y = sum(shape[2] + shape[4] for shape in shapes) / (2 * len(shapes))
+    return x, y
+
+
 def union_area(rects):
     """Area covered by a set of rectangles, overlaps counted once."""
     xs = sorted({x for r in rects for x in (r[0], r[2])})
