@@ -8,6 +8,7 @@
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/reports.mk
 include tools/sims.mk
 include tests/scan/scan.mk
 
