@@ -48,8 +48,8 @@ involves the SRAMs or their power is an estimate.
 | Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2), core 184.194 x 368.28 um | frozen |
 | Utilization | as placed | 57.2% of the core with macros; 38.1% of the free core (own check) | recorded |
 | Static IR drop | at most 3% a rail | 1.70% (10.7 mV) on VDD, 1.62% on VSS | met |
-| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS (own check on the sign-off voltage maps) | met |
-| Sensor interface timing | met | read path +5,417 ps setup at SS; `sel` hold +70.4 ps at FF | met |
+| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at each of the 12 M5 pin shapes (own check and `runs/sensor-ir.txt`, from the sign-off voltage maps) | met |
+| Sensor interface timing | met | read path +5,417 ps setup at SS; `sel` hold +70.4 ps at FF; every pin at SS, TT and FF in `runs/sensor-timing.txt` | met |
 | Clock trees | skew bounded | `clk` skew 28.0 ps, insertion 319 to 347 ps, SRAMs 325 to 337 ps; `clk_reg` 238 to 247 ps (own check) | met |
 | SLVT share | at most 35% of cells | 2.9% by count, 1.9% by area | met |
 | Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the routed DEF | met |
@@ -130,7 +130,15 @@ project's own checks, and fails if any part failed:
 | floorplan, pins, layers and chains | `make check-floorplan` | 17 checks |
 
 Each has a `-selftest` target that passes only when the check rejects its bad
-case in `tests/cases/`. Other targets: `make model` (the protocol models,
+case in `tests/cases/`.
+
+Two reports read a finished sign-off run (`build/signoff/ackee_dir`, or
+`REPORT_RUN_DIR`) and write `build/reports/`: `make sensor-timing` times every
+sensor pin at SS, TT and FF with OpenSTA (about 4 minutes on 2 threads), and
+`make sensor-ir` lists the drop at each of the sensor's supply pin shapes.
+`make record-sensor-reports RUN="..."` copies both into `runs/`. The
+assumptions and findings are in `runs/sensor-timing.rst` and
+`runs/sensor-ir.rst`. Other targets: `make model` (the protocol models,
 outside CI, about 15 minutes), `make unit` (the register-block unit bench) and
 `make picture`.
 
