@@ -130,7 +130,9 @@ project's own checks, and fails if any part failed:
 | floorplan, pins, layers and chains | `make check-floorplan` | 17 checks |
 
 Each has a `-selftest` target that passes only when the check rejects its bad
-case in `tests/cases/`.
+case in `tests/cases/`. Other targets: `make model` (the protocol models,
+outside CI, about 15 minutes), `make unit` (the register-block unit bench) and
+`make picture`.
 
 Two reports read a finished sign-off run (`build/signoff/ackee_dir`, or
 `REPORT_RUN_DIR`) and write `build/reports/`: `make sensor-timing` times every
@@ -138,12 +140,11 @@ sensor pin at SS, TT and FF with OpenSTA (about 4 minutes on 2 threads), and
 `make sensor-ir` lists the drop at each of the sensor's supply pin shapes.
 `make record-sensor-reports RUN="..."` copies both into `runs/`. The
 assumptions and findings are in `runs/sensor-timing.rst` and
-`runs/sensor-ir.rst`. Other targets: `make model` (the protocol models,
-outside CI, about 15 minutes), `make unit` (the register-block unit bench) and
-`make picture`.
+`runs/sensor-ir.rst`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, OpenROAD with the OpenROAD flow scripts (`$FLOW_HOME`) and the
-ASAP7 kit, rumur for the models, and the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`. Build outputs go to `build/`.
+ASAP7 kit, OpenSTA (`sta`) for the sensor timing report, rumur for the
+models, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. Build outputs go to `build/`.
 
