@@ -444,6 +444,21 @@ the device reads go first, a device read waits for at most two recalls of its
 line. A new request to ``X`` that arrives while the held ones are being replayed
 joins behind them.
 
+A device read of ``X`` that finds ``X`` owned by head ``h`` needs a recall
+entry of ``h``, and waits while ``h`` has none to give it. The entries of ``h``
+that free from then on go in turn to the device read and to a host header that
+also waits for an entry of ``h``. At most one of them therefore goes to a host
+header ahead of the read, and the read gets one of the next two. Device reads
+that wait for entries of the same head are served one at a time.
+
+At the ports the bound reads as follows. Let a device read of ``X`` transfer in
+cycle ``c`` while head ``h`` owns ``X``, no recall of ``X`` is outstanding and
+no other device read waits for an entry of ``h``, and let ``h`` keep ``X`` until
+it is recalled. Count the BIRspIs from ``h`` that arrive in cycle ``c+16`` or
+later and complete a recall on which no request is held. The BISnpInv for ``X``
+to ``h`` leaves no later than 24 cycles after the second of them, provided no
+BISnp to ``h`` waits for a snoop credit in that time.
+
 Order
 ~~~~~
 
