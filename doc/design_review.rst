@@ -216,9 +216,13 @@ The last two came from the slice testbench on the joined core.
        made, so an idle head offers two entries every cycle.
      - ``test=device``, ``test=recall``, ``test=reset_min``
    * - DR-25
-     - Fairness is not proved: host recalls that keep a head at one free entry
-       can hold off device reads of that head's lines, which need two.
-     - minor
-     - Open. The bench's device cases bound the wait only where no such load
-       runs.
-     - not covered
+     - A device read of a line owned by head h waited for an entry of h, and
+       the host path was served first whenever both paths waited. Host
+       headers that waited for entries of h took every entry it freed, so
+       they could hold the device read off without bound.
+     - serious
+     - When both paths wait for entries of a head, they take turns, so a
+       device read loses at most one entry to the host path and gets one of
+       the next two that free. The bound at the ports is in the interface
+       specification (Recalls).
+     - ``test=device_progress``

@@ -101,6 +101,9 @@ bank, and are caught there:
   queue in ``bank_dispatch``; the bank itself compares it with the access at
   its stage 3 (issued in the catch cycle) and at its stage 4; every match is
   marked caught, with the recall entry;
+* the bank's compare with its own stage 4 is made a cycle early: while stage
+  4 raises the recall, its line is compared with the access at stage 3 and the
+  difference is registered, so the catch cycle reduces only local registers;
 * a caught access changes nothing at stage 4 and is held on that entry.
 
 The access issued in the catch cycle is caught at the bank, from the bank's own
@@ -134,6 +137,9 @@ the stage-4 decision or later wakes it, so the last free cannot be missed. A
 new Req-class header to the same line as a held header is held behind it (the
 hold queue's line check at stage 1), and becomes ready to replay as soon as the
 one ahead has left the hold queue.
+
+The device port registers the release of each read held on a recall, so the
+held device reads start to replay in the cycle after the recall completes.
 
 Every Req-class header takes its hold-queue entry at its first stage-1 pass,
 and the header is written there, so the age order of the hold queue is the
@@ -172,6 +178,18 @@ staged BISnp is never dropped and an idle head offers two entries in every
 cycle. With a two-entry queue and unused offers counted as pushes, an idle head
 offered two entries only one cycle in three, and a device read could be held
 for a free that never came.
+
+A request that stage 4 holds for want of an offer asks its head for an entry,
+one request a path at a time, and the head reserves the next free entry for
+it. When both paths wait and fewer than two entries are free, they take turns.
+Each head keeps a turn bit, which passes to the device path when an entry is
+offered to the host path while a device read waits without one, and back when
+the device path is served while a host header waits. The order of the picks
+and of the staging slot comes from the registered waits and the turn. A device
+read that waits therefore loses at most one entry of its head to the host
+path. Before this rule the host path was always served first, and waiting
+host headers that kept a head at one free entry could hold a device read off
+without bound.
 
 Device grants
 ~~~~~~~~~~~~~
@@ -318,3 +336,14 @@ adds margins of 1.08 um at the sides and 2.16 um at the bottom and top, so it
 keeps the core's 2:1. It is 186.401 x 372.802 um, 69,490.7 um2. The
 floorplan settings give both boxes directly (``DIE_AREA`` and ``CORE_AREA``),
 so the outline no longer follows the netlist.
+
+One change set was made after the freeze, for two reasons. Review item DR-25,
+a forward-progress fault, is fixed by the turn between the waiting paths
+(Reservations). The placed run of the frozen RTL missed setup by 82.7 ps on
+two paths that only the clock tree's repair closed, and three changes of
+timing alone remove them and the next worst path: the bank's own barrier
+compare is made a cycle early (Recall creation and catching), the device port
+registers the releases behind its replay choice (Holding and replay), and the
+flag that a head has a free entry is registered before it goes to the banks.
+The latencies are unchanged. Synthesis now gives 82,937 cells, 1.8% more than
+the frozen netlist, and the outline stays as derived above.
