@@ -13,3 +13,5 @@ rtl-place-8-matched-reference,2026-12-23,4076df1 (work tree),3_place,-58.8,-219.
 route-1-first-signoff (whole run 1),2026-12-23,55b325d (bench of 1374c1b in the work tree),6_final (GDS),29.3 (setup; shift hold -74.8),,-74.8,0,0,14757
 route-1-first-signoff (whole run 2),2026-12-23,9563112,6_final (GDS),40.1,0,7.4,0,0,14711
 route-1-first-signoff (whole run 3),2026-12-23,20b61b5,6_final (GDS),24.3,0,6.1,0,1007 (deck M6.W.2),14610
+rtl-place-9-frozen-4-threads,2026-12-23,fdbb163,3_place,-84.7,-3570.8,-6.3,0,,14074
+rtl-place-9-change-set,2026-12-23,45a5ade,3_place,-20.6,-87.1,-5.7,0,,14286
