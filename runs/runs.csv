@@ -15,3 +15,5 @@ route-1-first-signoff (whole run 2),2026-12-23,9563112,6_final (GDS),40.1,0,7.4,
 route-1-first-signoff (whole run 3),2026-12-23,20b61b5,6_final (GDS),24.3,0,6.1,0,1007 (deck M6.W.2),14610
 signoff-f729f48 (whole run 4),2026-12-23,f729f48,6_final (GDS; SIGNOFF PASS),27.7,0,7.1,0,0,14754
 make-signoff-eab66c2 (fresh clone; whole run 5),2026-12-23,eab66c2,6_final (GDS; SIGNOFF PASS; record 21 of 21),27.7,0,7.1,0,0,14754
+rtl-place-9-frozen-4-threads,2026-12-23,fdbb163,3_place,-84.7,-3570.8,-6.3,0,,14074
+rtl-place-9-change-set,2026-12-23,45a5ade,3_place,-20.6,-87.1,-5.7,0,,14286
