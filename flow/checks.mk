@@ -32,12 +32,13 @@ run_check = mkdir -p $(CHECKS_DIR); python3 scripts/$(1) $(2) > $(CHECKS_DIR)/$(
 
 # $(call reject,SCRIPT,ARGUMENTS): the check must fail its bad case by its own
 # bar (exit 1 and its FAIL verdict); a crash or unreadable input exits 2.
-reject = mkdir -p $(CHECKS_DIR); python3 scripts/$(1) $(2) > $(CHECKS_DIR)/$(1)_bad.txt; \
-  status=$$?; \
-  if [ $$status -ne 1 ] || [ "$$(tail -1 $(CHECKS_DIR)/$(1)_bad.txt)" != "$(1): FAIL" ]; then \
-    cat $(CHECKS_DIR)/$(1)_bad.txt; echo "$(1) did not reject its bad case (exit $$status)"; exit 1; \
+# A third argument names the report where a check has more than one bad case.
+reject = mkdir -p $(CHECKS_DIR); report=$(CHECKS_DIR)/$(or $(strip $(3)),$(1)_bad).txt; \
+  python3 scripts/$(1) $(2) > $$report; status=$$?; \
+  if [ $$status -ne 1 ] || [ "$$(tail -1 $$report)" != "$(1): FAIL" ]; then \
+    cat $$report; echo "$(1) did not reject its bad case (exit $$status)"; exit 1; \
   fi; \
-  echo "$(1) rejected its bad case, as it must:"; grep FAIL $(CHECKS_DIR)/$(1)_bad.txt
+  echo "$(1) rejected its bad case, as it must:"; grep FAIL $$report
 
 check-slvt:
 	@$(call run_check,check_slvt,--def $(CHECK_DEF) $(CHECK_LEFS))
@@ -58,6 +59,8 @@ check-m7-tracks:
 
 check-m7-tracks-selftest:
 	@$(call reject,check_m7_tracks,--def tests/cases/check_m7_tracks_bad.def --lef $(TECH_LEF_FILE))
+	@$(call reject,check_m7_tracks,--abstract tests/cases/check_m7_tracks_bad.lef --lef $(TECH_LEF_FILE),\
+	  check_m7_tracks_abstract_bad)
 
 check-utilization:
 	@$(call run_check,check_utilization,--def $(CHECK_DEF) $(CHECK_LEFS) --config flow/config.mk)

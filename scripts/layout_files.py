@@ -9,6 +9,12 @@ DEF_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REG
 NUMBER = re.compile(r"-?\d+(\.\d+)?$")
 INTEGER = re.compile(r"-?\d+$")
 
+# Reserved tracks (flow/make_tracks.tcl): every third M7 track, x = 0.016 +
+# 0.192 k um from the die's west edge, for the DRAM read-data buses.
+M7_LAYER = "M7"
+M7_FIRST_UM = 0.016
+M7_STEP_UM = 0.192
+
 
 class LayoutError(Exception):
     pass
@@ -55,7 +61,8 @@ def read_lef(paths, library=None):
                     block = key
                     name = words[1] if len(words) > 1 else key
                     if key == "LAYER":
-                        library["layers"][name] = {"type": None, "width": None, "spacing": []}
+                        library["layers"][name] = {"type": None, "width": None, "spacing": [],
+                                                   "pitch": None}
                     elif key == "VIA":
                         library["vias"][name] = []
                     elif key == "MACRO":
@@ -83,6 +90,8 @@ def read_lef(paths, library=None):
                     entry["type"] = words[1]
                 elif key == "WIDTH":
                     entry["width"] = float(words[1])
+                elif key == "PITCH":
+                    entry["pitch"] = float(words[1])
                 elif key == "SPACING" and len(words) > 1 and NUMBER.match(words[1]):
                     entry["spacing"].append(float(words[1]))
             elif block == "VIA":
