@@ -4,10 +4,13 @@
 #                 equivalence, the early sign-off run, the floorplan check and
 #                 the own checks' runs on their bad cases
 # make model      protocol models (outside CI)
-# make signoff    the flow to GDS, the whole sign-off run and the own checks
+# make handoff    the hand-off views of the routed layout, in build/handoff
+# make signoff    the flow to GDS, the hand-off views, the whole sign-off run
+#                 and the own checks
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tools/sims.mk
 include tests/scan/scan.mk
 
@@ -30,17 +33,19 @@ unit:
 	$(MAKE) -C tests/unit
 
 # Every part runs even when an earlier one fails; the target fails if any did.
-# The own IR check at the sensor reads the voltage maps of the sign-off run.
+# The hand-off views come first, since sign-off compares the committed ones
+# with them. The own IR check at the sensor reads the sign-off run's voltage maps.
 OWN_CHECKS := reset-x reset-x-selftest scan-shift scan-shift-selftest check-floorplan \
   check-floorplan-selftest checks checks-selftest
 signoff: final
 	@failed=""; \
+	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off run and every own check passed"
+	echo "make signoff: the hand-off views, the sign-off run and every own check passed"
 
 own-checks:
 	@failed=""; \

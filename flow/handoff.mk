@@ -1,0 +1,99 @@
+# Hand-off views of the routed slice, in build/handoff
+# make handoff          every view, after the flow's final target
+# make handoff-update   the built LEF and Liberty files into views/ackee_dir
+# The inputs are the flow's final results unless given, for example
+# make handoff HANDOFF_DB=eco.odb HANDOFF_DEF=eco.def HANDOFF_NETLIST=eco.v HANDOFF_GDS=eco.gds
+# Include after flow/flow.mk and flow/checks.mk.
+
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(RESULTS)/6_final.def
+HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+# Runs repeat exactly only at a fixed thread count.
+HANDOFF_THREADS ?= 4
+
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+COMMITTED_VIEWS := views/$(DESIGN_NAME)
+HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(corner).lib)
+
+.PHONY: handoff handoff-views handoff-update
+
+# $(call handoff_session,SCRIPT,NAME,VARIABLES): one layout tool session
+# through the ORFS run target, with the platform's variables set
+handoff_session = HANDOFF_DB=$(abspath $(HANDOFF_DB)) $(3) \
+  $(ORFS) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=handoff_$(2) \
+  > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; exit 1)
+
+handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@for input in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS); do \
+	  test -f $$input || { echo "handoff: no $$input"; exit 1; }; \
+	done
+	@start=$$(date +%s); \
+	rm -rf $(HANDOFF_DIR); \
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib \
+	  $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef; \
+	echo "handoff: layout, abstract and netlists"; \
+	$(call handoff_session,flow/handoff_layout.tcl,layout,\
+	  HANDOFF_RAW_LEF=$(abspath $(HANDOFF_WORK)/raw.lef) \
+	  HANDOFF_PHYSICAL_NETLIST=$(abspath $(HANDOFF_DIR)/netlist/$(DESIGN_NAME)_with_physical.v) \
+	  HANDOFF_PHYSICAL_COUNTS=$(abspath $(HANDOFF_WORK)/physical_cells.txt)) || exit 1; \
+	python3 scripts/handoff_views --design $(DESIGN_NAME) abstract --raw $(HANDOFF_WORK)/raw.lef \
+	  --lef $(TECH_LEF_FILE) --supply-layer M9 --out $(HANDOFF_LEF) || exit 1; \
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/netlist/$(DESIGN_NAME).v; \
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/$(DESIGN_NAME).gds; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$corner parasitics, clock arrivals, constraints and timing model"; \
+	  spef=$(abspath $(HANDOFF_DIR))/spef/$(DESIGN_NAME)_$$corner.spef; \
+	  $(call handoff_session,flow/handoff_extract.tcl,extract_$$corner,\
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef) || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    clocks=$(HANDOFF_WORK)/clocks_$${mode}_$$corner.txt; \
+	    $(call handoff_session,flow/handoff_clocks.tcl,clocks_$${mode}_$$corner,\
+	      HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(abspath constraints)/$(DESIGN_NAME)_$$mode.sdc \
+	      HANDOFF_CLOCKS=$(abspath $(HANDOFF_WORK))/clocks_$${mode}_$$corner.txt) || exit 1; \
+	    python3 scripts/handoff_views --design $(DESIGN_NAME) constraints \
+	      --sdc constraints/$(DESIGN_NAME)_$$mode.sdc --source-name constraints/$(DESIGN_NAME)_$$mode.sdc \
+	      --clocks $$clocks --mode $$mode --corner $$corner \
+	      --out $(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
+	  python3 scripts/handoff_views --design $(DESIGN_NAME) constraints \
+	    --sdc constraints/$(DESIGN_NAME)_func.sdc --source-name constraints/$(DESIGN_NAME)_func.sdc \
+	    --clocks $(HANDOFF_WORK)/clocks_func_$$corner.txt --mode func --corner $$corner --no-driving-cell \
+	    --out $(HANDOFF_WORK)/model_$$corner.sdc || exit 1; \
+	  $(call handoff_session,flow/handoff_model.tcl,model_$$corner,\
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/model_$$corner.sdc \
+	    HANDOFF_RAW_LIB=$(abspath $(HANDOFF_WORK))/raw_$$corner.lib) || exit 1; \
+	  python3 scripts/handoff_views --design $(DESIGN_NAME) liberty --raw $(HANDOFF_WORK)/raw_$$corner.lib \
+	    --corner $$corner --out $(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$$corner.lib || exit 1; \
+	done; \
+	echo "handoff: reserved M7 tracks in the DEF and the abstract"; \
+	python3 scripts/check_m7_tracks --def $(HANDOFF_DEF) --abstract $(HANDOFF_LEF) --lef $(TECH_LEF_FILE) \
+	  > $(HANDOFF_WORK)/check_m7_tracks.txt; status=$$?; \
+	grep -E '^abstract|over reserved|check_m7_tracks' $(HANDOFF_WORK)/check_m7_tracks.txt; \
+	[ $$status -eq 0 ] || exit 1; \
+	python3 scripts/handoff_views --design $(DESIGN_NAME) manifest --dir $(HANDOFF_DIR) \
+	  --gds gds/$(DESIGN_NAME).gds --abstract lef/$(DESIGN_NAME).lef \
+	  --physical $(HANDOFF_WORK)/physical_cells.txt --clocks $(HANDOFF_WORK) \
+	  --check $(HANDOFF_WORK)/check_m7_tracks.txt \
+	  --input database=$(HANDOFF_DB) --input def=$(HANDOFF_DEF) \
+	  --input netlist=$(HANDOFF_NETLIST) --input gds=$(HANDOFF_GDS) > /dev/null || exit 1; \
+	for view in $(HANDOFF_LEF) $(HANDOFF_LIBS); do \
+	  if cmp -s $$view $(COMMITTED_VIEWS)/$$(basename $$view); then \
+	    echo "handoff: $$(basename $$view) equals the committed view"; \
+	  else \
+	    echo "handoff: $$(basename $$view) differs from $(COMMITTED_VIEWS) (make handoff-update to take it)"; \
+	  fi; \
+	done; \
+	echo "handoff: views and manifest in $(HANDOFF_DIR) in $$(( $$(date +%s) - start )) s"
+
+handoff-update:
+	@test -f $(HANDOFF_DIR)/manifest.txt || (echo "handoff-update: run make handoff first"; exit 1)
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(COMMITTED_VIEWS)/
