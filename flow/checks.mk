@@ -11,6 +11,7 @@ CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_IR_DIR ?= build/signoff/$(DESIGN_NAME)/ir
 # --allow-unrouted lets a placed DEF through the M7 check
 CHECK_M7_OPTIONS ?=
+CHECK_ABSTRACT ?= views/$(DESIGN_NAME)/$(DESIGN_NAME).lef
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SDC ?= $(RESULTS)/6_final.sdc
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
@@ -54,8 +55,10 @@ check-sensor-ir-selftest:
 	@$(call reject,check_sensor_ir,--def tests/cases/check_sensor_ir_bad/placed.def \
 	  --lef views/thermal_sensor.lef --maps tests/cases/check_sensor_ir_bad)
 
+# The committed abstract goes with the DEF: the top routes the buses over it.
 check-m7-tracks:
-	@$(call run_check,check_m7_tracks,--def $(CHECK_DEF) --lef $(TECH_LEF_FILE) $(CHECK_M7_OPTIONS))
+	@$(call run_check,check_m7_tracks,--def $(CHECK_DEF) --abstract $(CHECK_ABSTRACT) \
+	  --lef $(TECH_LEF_FILE) $(CHECK_M7_OPTIONS))
 
 check-m7-tracks-selftest:
 	@$(call reject,check_m7_tracks,--def tests/cases/check_m7_tracks_bad.def --lef $(TECH_LEF_FILE))

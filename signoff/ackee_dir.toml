@@ -34,6 +34,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
+# Hand-off views, written by make handoff from the routed layout
+[[rebuilt]]
+committed = "views/ackee_dir/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/ackee_dir/*.lib"
+built = "build/handoff/lib/*.lib"
+
 # Scan shift: 2 ns of the 5 ns shift period outside the block each way, as
 # the shift-mode constraints derive it.
 [[timing.port]]
