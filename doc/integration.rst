@@ -63,6 +63,147 @@ grid) is left free across the whole outline for the DRAM controllers'
 read-data buses. M8 and M9 carry power, and the block's supply pins are its M9
 straps.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views below to ``build/handoff`` from the routed
+layout. It runs after the flow's final target and takes about a minute on 4
+threads. The database, DEF, netlist and GDS are the flow's final results
+unless ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_NETLIST`` and
+``HANDOFF_GDS`` name those of another run, such as a post-route ECO. The
+abstract and the timing models are committed too, in ``views/ackee_dir/``,
+where the macro views' notes describe them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``gds/ackee_dir.gds``
+     - the merged layout, in which the 16 ``fakeram_256x128``, the 4
+       ``fakeregfile_32x46`` and the thermal sensor are empty references, so
+       the top level merges their layouts
+   * - ``lef/ackee_dir.lef``
+     - the abstract
+   * - ``lib/ackee_dir_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing models, functional mode
+   * - ``netlist/ackee_dir.v``
+     - the final netlist without taps, fill and decaps (101,832 instances)
+   * - ``netlist/ackee_dir_with_physical.v``
+     - the same with them (268,641 instances, of which 15,273 taps, 52,298
+       fill and 99,238 decaps)
+   * - ``spef/ackee_dir_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the parasitics of the final layout at each corner
+   * - ``sdc/ackee_dir_func_SS.sdc`` and so on
+     - the constraints of each mode at each corner, with the port budgets as
+       numbers
+   * - ``manifest.txt``
+     - the commit, the inputs, notes on each view and the SHA-256 of every
+       file
+
+The build ends with the reserved-track check on the DEF and the built
+abstract, and stops if it fails. Two builds of the same layout give byte-equal
+LEF, Liberty, SDC, SPEF and netlist files. From a fresh clone of commit
+beda88c, ``make handoff`` with the flow on 4 threads took 3 minutes 24 s from
+the RTL, and its LEF and Liberty files equalled the committed ones. The
+figures in this section come from that layout, whose flow inputs are unchanged
+since commit f729f48. The GDS is the flow's file, and its checksum
+changes with every build, because the flow merges it again on every run of its
+final target and writes the time of the merge into it.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count each port budget from the clock arrival at
+one register of the built tree, which sign-off's helper ``at_mean_arrival``
+picks as the one nearest the mean. The hand-off files write that arrival into
+the delays and source no other file. An input delay adds the late arrival for
+setup and the early one for hold, and an output delay takes off the early one
+for setup and the late one for hold, which is how the timer reads a reference
+pin. The arrival differs by corner, so each mode comes in one file a corner.
+The arrivals are the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, early and late
+     - ``clk_reg``, early and late
+   * - SS
+     - 282.38 and 331.03 ps
+     - 210.47 and 242.52 ps
+   * - TT
+     - 201.58 and 233.94 ps
+     - 150.74 and 173.35 ps
+   * - FF
+     - 155.67 and 179.83 ps
+     - 116.27 and 133.58 ps
+
+Timed on the routed design with the hand-off's parasitics, one corner a
+session, the numbered files give the same worst slack as the project's on
+input paths. On output paths they read less, because a port shares no clock
+path with the register that launches its data, so the common-path credit of
+the reference register is lost. The numbered files are therefore slightly
+pessimistic there:
+
+.. list-table:: Worst slack, the project's constraints against the numbered ones (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - func, SS
+     - 24.67, 24.67
+     - 22.47, 22.47
+     - 113.83, 102.64
+     - 80.95, 69.75
+   * - func, FF
+     - 247.00, 247.00
+     - 8.02, 8.02
+     - 305.24, 299.49
+     - 33.12, 27.38
+   * - shift, SS
+     - 2726.96, 2726.96
+     - 28.15, 28.16
+     - 2751.75, 2733.64
+     - 81.80, 62.18
+   * - shift, FF
+     - 2847.85, 2847.85
+     - 10.82, 10.82
+     - 2860.74, 2854.99
+     - 25.95, 20.20
+
+Parasitics
+~~~~~~~~~~
+
+Each corner is extracted with the kit's ``rcx_patterns.rules`` after the via
+resistances that sign-off uses are set: 17.2 ohm a cut on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7 and 6.3 on V8 and V9. The rules file holds one
+model, so the three files are in effect one RC corner: every one of the
+104,443 nets has the same total capacitance in all three. They differ only in
+how 10 to 14 nets are split into nodes, with at most 3.8 ohm between their
+summed resistances.
+
+Placing the abstract
+~~~~~~~~~~~~~~~~~~~~
+
+The block's pins and reserved tracks lie on the kit's track grid when its
+origin is on a multiple of 0.192 um in both directions, which is a whole
+number of M4 to M7 pitches. We tried the abstract in a small top level in
+OpenROAD, with 50 nets to the block's M4, M5 and M6 pins and a bus wire on
+one reserved track across it; this trial is not part of the repository. With
+the origin at (6.528, 11.904) um the detailed router reached every pin and
+left no violation. With the origin at (6.4, 12.0) um, off that grid, it found
+no access point to ``reg_addr[0]`` (DRT-0073). OpenROAD's global router
+merges a block's obstructions on each layer into one rectangle, so it routes
+nothing across the block on M7, and the buses must be laid on the reserved
+tracks as fixed wires. The detailed router's check found nothing wrong with
+such a wire on a reserved track, and a short on the next M7 track, and also
+on the reserved track when the stock abstract, which closes all of M7, was
+used instead.
+
 Thermal sensor views
 --------------------
 

@@ -97,11 +97,11 @@ two, which the ports do not show.
 |---|---|
 | `doc/plan.rst` | the specification of the design: pipeline, units, memories, clocks |
 | `doc/interface.rst` | everything seen at the ports and registers |
-| `doc/integration.rst` | what the neighbours must do, and the sensor views' assumptions |
+| `doc/integration.rst` | what the neighbours must do, the sensor views' assumptions and the hand-off views |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `model/README.rst` | the protocol models, their sizes and findings |
 | `tb/README.rst` | the testbench runs and what they check |
-| `views/README.rst` | the sensor's LEF and Liberty, and the SRAM models |
+| `views/README.rst` | the sensor's LEF and Liberty, the SRAM models, and the slice's own abstract and timing models |
 | `runs/` | the table of layout runs and a record of each one that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
@@ -114,9 +114,17 @@ bad case, synthesis and the flow through global placement, the equivalence
 proof of the placed netlist against the RTL, the early sign-off run on the
 placed DEF, the floorplan check, and every own check on its bad case.
 
+`make handoff` writes the views for the top level from the routed layout to
+`build/handoff`: GDS, abstract, timing models at SS, TT and FF, netlists,
+parasitics, constraints with numbers and a manifest (about a minute on 4
+threads after the flow, Integration notes, Hand-off views). The abstract and
+the timing models are also committed in `views/ackee_dir/`, and `make
+handoff-update` copies new ones there.
+
 `make signoff` builds the layout from the RTL to GDS (about 2 minutes on 8
-threads), runs the whole sign-off (about 25 minutes, up to 36 GB) and then the
-project's own checks, and fails if any part failed:
+threads) and the hand-off views, runs the whole sign-off (about 25 minutes, up
+to 36 GB), which compares the committed views with the built ones, and then
+the project's own checks, and fails if any part failed:
 
 | Own check | Target | Bar |
 |---|---|---|
@@ -124,7 +132,7 @@ project's own checks, and fails if any part failed:
 | four-state run: control outputs known after the minimum resets | `make reset-x` | 10 outputs never X or Z for 600 cycles |
 | SLVT share | `make check-slvt` | at most 35% of the cells |
 | static drop at the sensor's supply pins, from the sign-off voltage maps | `make check-sensor-ir` | at most 6.3 mV (1%) |
-| no shape on a reserved M7 track | `make check-m7-tracks` | none |
+| no shape on a reserved M7 track in the routed DEF or the committed abstract, whose M7 obstruction covers the rest | `make check-m7-tracks` | none, and nothing left open |
 | utilization of the free core | `make check-utilization` | at most 80% |
 | clock skew and insertion delay | `make check-clocks` | skew at most 80 ps on `clk`, insertion at most 400 ps |
 | floorplan, pins, layers and chains | `make check-floorplan` | 17 checks |
