@@ -23,8 +23,10 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_
 .PHONY: handoff handoff-views handoff-update
 
 # $(call handoff_session,SCRIPT,NAME,VARIABLES): one layout tool session
-# through the ORFS run target, with the platform's variables set
-handoff_session = HANDOFF_DB=$(abspath $(HANDOFF_DB)) $(3) \
+# through the ORFS run target, with the platform's variables set. The database
+# goes by a name of its own, since make passes HANDOFF_DB from its command
+# line to the session as given, relative or not.
+handoff_session = HANDOFF_DATABASE=$(abspath $(HANDOFF_DB)) $(3) \
   $(ORFS) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=handoff_$(2) \
   > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; exit 1)
 

@@ -1,5 +1,5 @@
 # Abstract and netlists of the final database
-read_db $::env(HANDOFF_DB)
+read_db $::env(HANDOFF_DATABASE)
 set block [ord::get_db_block]
 
 # The final database still holds the blockages over the reserved M7 tracks

@@ -19,7 +19,7 @@ proc ::handoff_load {corner {spef ""}} {
   foreach lib [handoff_libraries $corner] {
     read_liberty $lib
   }
-  read_db $::env(HANDOFF_DB)
+  read_db $::env(HANDOFF_DATABASE)
   if {$spef ne ""} {
     read_spef $spef
   }
