@@ -1,4 +1,4 @@
-# Abstract and netlists of the final database
+# Abstract and full netlist of the final database
 read_db $::env(HANDOFF_DATABASE)
 set block [ord::get_db_block]
 
@@ -23,6 +23,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog $::env(HANDOFF_PHYSICAL_NETLIST)
 
+# Physical cells by master, for the manifest
 set counts {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
