@@ -88,3 +88,16 @@ export SKIP_REPORT_METRICS = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+# Post-route ECO
+# Each mode is timed at each corner on extracted wires, with the cut
+# resistances that sign-off's extraction sets. A missed target is repaired,
+# legalized and routed incrementally (eco.tcl). Slacks are in ps.
+export ECO_MODES = func $(PROJECT_ROOT)/constraints/ackee_dir_func.sdc \
+                   shift $(PROJECT_ROOT)/constraints/ackee_dir_shift.sdc
+export ECO_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_SLEW_MARGIN = 0
+export ECO_CAP_MARGIN = 0
+export ECO_MAX_ROUNDS = 2

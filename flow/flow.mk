@@ -13,9 +13,10 @@ SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FUNC_SDC := constraints/ackee_dir_func.sdc
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
-RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
-LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base
-REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/base
+FLOW_VARIANT ?= base
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 PLACED_DEF := $(RESULTS)/3_place.def
 
 # RTL sources: design.json's list, else every file in rtl/
@@ -49,11 +50,12 @@ stage_3_5_place_dp := flow/write_placed_def.tcl
 stage_4_1_cts := flow/cts_pre.tcl flow/cts_post.tcl
 stage_5_1_grt := flow/fastroute.tcl
 stage_5_2_route := flow/reserve_m7.tcl
+stage_5_4_eco := flow/eco.tcl constraints/ackee_dir_shift.sdc
 stage_6_1_fill := flow/final_pre.tcl
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp \
-  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_1_fill
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_4_eco 6_1_fill
 
-.PHONY: cts grt route final synth floorplan place early equivalence check-floorplan check-floorplan-selftest \
+.PHONY: cts grt route eco final synth floorplan place early equivalence check-floorplan check-floorplan-selftest \
   flow-inputs stale-stages
 
 synth: $(SYNTH_NETLIST)
@@ -89,6 +91,7 @@ stale-stages:
 	    4_1_cts) inputs="$(stage_4_1_cts)" ;; \
 	    5_1_grt) inputs="$(stage_5_1_grt)" ;; \
 	    5_2_route) inputs="$(stage_5_2_route)" ;; \
+	    5_4_eco) inputs="$(stage_5_4_eco)" ;; \
 	    6_1_fill) inputs="$(stage_6_1_fill)" ;; \
 	  esac; \
 	  if [ -f $$database ]; then \
@@ -115,10 +118,29 @@ grt: flow-inputs stale-stages
 	$(ORFS) grt
 
 route: flow-inputs stale-stages
-	$(ORFS) route
+	$(ORFS) $(ROUTED_DATABASE)
+	@$(MAKE) --no-print-directory -f flow/flow.mk eco
 
-final: flow-inputs stale-stages
+final: route
 	$(ORFS) finish
+
+# Post-route ECO
+# Fill, the final report and the GDS read 5_route.odb, which is the ECO
+# stage's database here rather than ORFS's copy of the routed one.
+ROUTED_DATABASE := $(RESULTS)/5_3_fillcell.odb
+ECO_INPUTS := $(ROUTED_DATABASE) $(RESULTS)/5_1_grt.sdc
+
+eco: $(RESULTS)/5_4_eco.odb
+	cmp -s $< $(RESULTS)/5_route.odb || cp $< $(RESULTS)/5_route.odb
+	cmp -s $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc || cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	@cat $(REPORTS)/5_4_eco.rpt
+
+$(RESULTS)/5_4_eco.odb: $(ECO_INPUTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
+	  (tail -30 $(LOGS)/5_4_eco.log; exit 1)
+
+$(ECO_INPUTS):
+	@echo "$@ is missing: run the route target first"; exit 1
 
 # Timing at both corners and congestion of the placed design
 $(REPORTS)/placed_summary.rpt: $(RESULTS)/3_place.odb flow/report_placed.tcl
