@@ -96,6 +96,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export ECO_MODES = func $(PROJECT_ROOT)/constraints/ackee_dir_func.sdc \
                    shift $(PROJECT_ROOT)/constraints/ackee_dir_shift.sdc
 export ECO_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+# The stage read hold up to 3.6 ps better than sign-off and setup 0.5 to
+# 12.7 ps worse, on two layouts (run record on the ECO stage's correlation
+# with sign-off, Targets). A hold target of 5 ps keeps sign-off's hold
+# positive, and setup needs no margin.
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 5
 export ECO_SLEW_MARGIN = 0

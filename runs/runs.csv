@@ -17,3 +17,4 @@ signoff-f729f48 (whole run 4),2026-12-23,f729f48,6_final (GDS; SIGNOFF PASS),27.
 make-signoff-eab66c2 (fresh clone; whole run 5),2026-12-23,eab66c2,6_final (GDS; SIGNOFF PASS; record 21 of 21),27.7,0,7.1,0,0,14754
 rtl-place-9-frozen-4-threads,2026-12-23,fdbb163,3_place,-84.7,-3570.8,-6.3,0,,14074
 rtl-place-9-change-set,2026-12-23,45a5ade,3_place,-20.6,-87.1,-5.7,0,,14286
+eco-1-hold-target,2026-12-23,53aa1e5 (routed design of f729f48 in a copy),5_4_eco at a 20 ps hold target; 6_final (GDS),9.0 (stage; sign-off 21.7),0,20.2 (stage; sign-off 18.5),0,0,15423
