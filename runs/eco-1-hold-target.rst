@@ -91,6 +91,11 @@ group read this layout too (the run record on the ECO stage's correlation with
 sign-off): every slack check passed, with hold at +18.5 ps at FF in both
 modes.
 
+The stage's own check of the router's result was seen to fail once: with
+the same target and the detailed router cut to one iteration (a scratch copy
+of the script), it stopped with "ECO: 1265 router violations" and make
+failed, and the count equalled the router's last one.
+
 Not checked
 -----------
 
