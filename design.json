@@ -57,11 +57,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,limits",
       "+test=registers",
       "+test=recall",
       "+test=device",
-      "+test=limits",
+      "+test=device_progress",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_reg +reg_period_ns=10.07",
