@@ -552,6 +552,19 @@ rule that matches decides:
 An entry frees once its BISnp has left, its BIRspI has come and every request
 held on it has been looked up again. Only then can its number be used again.
 
+When little else goes on, the entry is used again a fixed time after its
+BIRspI. Let the BIRspI that completes a recall of head ``h`` arrive in cycle
+``t`` while a request waits for an entry of ``h``, with no other BIRspI from any
+head in the 16 cycles before. Let no header or device read transfer at the
+ports, no other recall of ``h`` be created and no BISnp to ``h`` wait for a
+snoop credit until the waiting request's BISnpInv leaves. With nothing held on
+the recall, that BISnpInv leaves in cycle ``t+14``. With one host header held
+on it, the header leaves on the DRAM side in cycle ``t+11`` and the BISnpInv in
+cycle ``t+18``. For example, when a host read is held on entry 6 of head 3 and
+the BIRspI arrives in cycle 1000, that read leaves in cycle 1011, and another
+read that waits for an entry of head 3 has its BISnpInv, with entry 6, in cycle
+1018.
+
 Register port
 -------------
 
