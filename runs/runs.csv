@@ -18,3 +18,6 @@ make-signoff-eab66c2 (fresh clone; whole run 5),2026-12-23,eab66c2,6_final (GDS;
 rtl-place-9-frozen-4-threads,2026-12-23,fdbb163,3_place,-84.7,-3570.8,-6.3,0,,14074
 rtl-place-9-change-set,2026-12-23,45a5ade,3_place,-20.6,-87.1,-5.7,0,,14286
 eco-1-hold-target,2026-12-23,53aa1e5 (routed design of f729f48 in a copy),5_4_eco at a 20 ps hold target; 6_final (GDS),9.0 (stage; sign-off 21.7),0,20.2 (stage; sign-off 18.5),0,0,15423
+ci-0b1649c (placed; make test from a fresh clone),2026-12-23,0b1649c,3_place,-20.6,-87.1,-5.7,0,,14286
+route-2-change-set (timing only; before the ECO stage was wired),2026-12-23,6200b82,6_final (GDS),23.3,0,8.6,0,,
+route-2-change-set (whole run 6; ECO stage changed nothing),2026-12-23,0b1649c,6_final (GDS; SIGNOFF PASS),23.3,0,8.6,0,0,14983

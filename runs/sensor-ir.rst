@@ -6,8 +6,10 @@ and six ``VSS``, 0.504 um wide and the full 24 um high, that the M6 straps
 cross. The requirements allow 1% of the SS supply (6.3 mV of 0.63 V) at the
 sensor's pins. ``make sensor-ir`` lists every stripe with the solver's node
 on it, its current, voltage and drop, beside the worst drop of each rail,
-from the voltage and current maps of the whole sign-off run of commit
-f729f48. ``runs/sensor-ir.txt`` is its output.
+from the voltage and current maps of the whole sign-off run.
+``runs/sensor-ir.txt`` is its output for the run of commit 0b1649c, which
+the table below comes from. The solver's behaviour was worked out on the run
+of commit f729f48.
 
 What the solver does with the sensor's current
 ----------------------------------------------
@@ -52,12 +54,12 @@ Results
      - 6 on M5
      - 0.873 mV (0.14%)
      - 6.3 mV
-     - 10.739 mV (1.70%) at ``g_head[1].u_snoop_queue.u_ram.u_macro``
+     - 10.738 mV (1.70%) at ``g_head[1].u_snoop_queue.u_ram.u_macro``
    * - ``VSS``
      - 6 on M5
      - 0.707 mV (0.11%)
      - 6.3 mV
-     - 10.236 mV (1.62%) at ``FILLER_905_851`` and ``clkbuf_leaf_97_clk``
+     - 9.764 mV (1.55%) at ``g_head[2].u_snoop_queue.u_ram.u_macro``
 
 Every shape is well within 1%.
 
@@ -100,5 +102,5 @@ Unchecked
 The figures rest on the solver's model of the sensor as one current sink a
 net. The drop along a stripe inside the sensor, and any grid inside it, are
 not in the maps. The worst rail drops come from the voltage map's terminal
-rows, and the solver's own worst over all its nodes (10.7 and 10.2 mV)
+rows, and the solver's own worst over all its nodes (10.7 and 9.8 mV)
 agrees with them.

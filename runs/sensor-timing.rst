@@ -5,8 +5,9 @@ The thermal sensor talks to ``sensor_if`` on ``clk_reg`` (10 ns). It drives
 ``code[11:0]`` and ``valid`` into the capture registers ``code_value`` and
 ``code_fresh``, and takes ``sel[3:0]`` from the ``sensor_sel`` registers.
 ``make sensor-timing`` times every one of these pins on the routed design of
-the whole sign-off run of commit f729f48, and ``runs/sensor-timing.txt`` is
-its output. Each pin gets its worst setup and hold path with arrival,
+the whole sign-off run, and ``runs/sensor-timing.txt`` is its output for the
+run of commit 0b1649c, which the figures below come from. The report was first
+written and cross-checked on the run of commit f729f48. Each pin gets its worst setup and hold path with arrival,
 requirement and slack at SS, TT and FF.
 
 What was run
@@ -76,24 +77,24 @@ Worst slack in ps, from ``runs/sensor-timing.txt``:
      - FF setup
      - FF hold
    * - ``valid``, ``code``
-     - 5416.9
-     - 239.1
-     - 5593.7
-     - 179.4
-     - 5693.0
-     - 136.6
+     - 5412.0
+     - 225.3
+     - 5570.9
+     - 172.1
+     - 5661.4
+     - 138.5
    * - ``sel``
-     - 6954.8
-     - 368.8
-     - 7199.2
-     - 180.4
-     - 7337.8
-     - 70.4
+     - 6934.0
+     - 363.2
+     - 7185.6
+     - 178.9
+     - 7327.6
+     - 72.2
 
 Every pin meets setup and hold at every corner. The tightest figure is the
-``sel[2]`` hold at FF, 70.4 ps over the chosen 200 ps, so the interface
+``sel[2]`` hold at FF, 72.2 ps over the chosen 200 ps, so the interface
 would still hold a real ``sel`` hold requirement of up to about 270 ps. The
-outputs hold 136.6 ps at FF against an early clock-to-output of 0, and setup
+outputs hold 138.5 ps at FF against an early clock-to-output of 0, and setup
 leaves more than 5.4 ns everywhere.
 
 Cross-check
@@ -111,22 +112,23 @@ path at all three corners, with the same slack to the report's 0.1 ps:
      - Here
      - Sign-off
    * - SS
-     - ``u_sensor/valid`` to ``code_value[1]``
-     - 5416.913 ps
-     - 5.4169 ns
+     - ``u_sensor/valid`` to ``code_fresh``
+     - 5411.983 ps
+     - 5.4120 ns
    * - TT
-     - ``u_sensor/valid`` to ``code_value[1]``
-     - 5593.705 ps
-     - 5.5937 ns
+     - ``u_sensor/valid`` to ``code_fresh``
+     - 5570.892 ps
+     - 5.5709 ns
    * - FF
-     - ``u_sensor/valid`` to ``code_value[2]``
-     - 5692.989 ps
-     - 5.6930 ns
+     - ``u_sensor/valid`` to ``code_fresh``
+     - 5661.434 ps
+     - 5.6614 ns
 
 The run's setup reports hold no ``sel`` path and its hold reports no sensor
-path at all, since their slack is far from the worst. By hand, the four
-``sel`` hold slacks at FF also equal the run's per-endpoint table
-(``timing/func/FF/sta.tsv``, 70.438 to 85.986 ps).
+path at all, since their slack is far from the worst. On the run of commit
+f729f48 the four ``sel`` hold slacks at FF were also compared by hand with
+the run's per-endpoint table (``timing/func/FF/sta.tsv``, 70.438 to 85.986 ps)
+and were equal; that comparison was not repeated on the run of commit 0b1649c.
 
 Unchecked
 ---------

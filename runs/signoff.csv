@@ -1,20 +1,20 @@
 name,figure,value
 ackee_dir,bench_cycles,4295
-ackee_dir,bench_dev_rate_pct,99.27
-ackee_dir,bench_host_rate_pct,99.1
+ackee_dir,bench_dev_rate_pct,99.2
+ackee_dir,bench_host_rate_pct,99.4
 ackee_dir,bench_latency_cycles,7
 ackee_dir,bench_window_from_ns,694
 ackee_dir,bench_window_to_ns,3694
-ackee_dir,cell_area_um2,14754.3
+ackee_dir,cell_area_um2,14983.5
 ackee_dir,core_area_um2,67835
 ackee_dir,die_area_um2,69490.7
-ackee_dir,excepted_endpoints,5428
+ackee_dir,excepted_endpoints,5476
 ackee_dir,exceptions,25
-ackee_dir,hold_slack_ns,0.007135
+ackee_dir,hold_slack_ns,0.008601
 ackee_dir,max_delays_ns,16
 ackee_dir,period_ns,1
-ackee_dir,power_mw,150.575
-ackee_dir,setup_slack_ns,0.027689
-ackee_dir,synth_cells,81444
-ackee_dir,timed_endpoints,75616
-ackee_dir,wire_length_um,921319
+ackee_dir,power_mw,151.87
+ackee_dir,setup_slack_ns,0.023322
+ackee_dir,synth_cells,82916
+ackee_dir,timed_endpoints,77920
+ackee_dir,wire_length_um,922375
