@@ -15,9 +15,8 @@ slice plan. The views for the top level (LEF, Liberty, SDC, SPEF and netlists)
 are written by ``make handoff``, and the README lists its files.
 
 Figures in a column or table marked *as built* come from the whole sign-off run
-of the layout of commit f729f48 (``signoff run signoff/ackee_dir.toml -j 8
---record``, which gave SIGNOFF PASS) and from the project's own checks on the
-same layout. A later run replaces them in those places only. Every other
+of commit 0b1649c (``signoff run signoff/ackee_dir.toml -j 6 --record``, which
+gave SIGNOFF PASS) and from the project's own checks on the same layout. A later run replaces them in those places only. Every other
 figure is a requirement or a setting of the constraints and the flow.
 
 Pins
@@ -122,36 +121,37 @@ the slice leaves inside.
      - ``clk``
      - 400
      - 400
-     - 83.5, 258.4
-     - 14.6, 102.4
+     - 67.3, 287.7
+     - 23.2, 93.1
    * - DRAM side
      - ``clk``
      - 500
      - 500
-     - 27.7, 155.4
-     - 26.9, 53.1
+     - 26.1, 216.0
+     - 29.3, 53.0
    * - device reads
      - ``clk``
      - 450
      - 450
-     - 225.7, 280.9
-     - 18.7, 56.3
+     - 91.4, 308.3
+     - 16.9, 49.3
    * - snoops and responses
      - ``clk``
      - 450
      - 450
-     - 286.9, 249.0
-     - 20.5, 52.0
+     - 228.7, 255.5
+     - 23.1, 53.0
    * - register port
      - ``clk_reg``
      - 3,500
      - 3,500
-     - 5,470.7, 5,987.6
-     - 7.1, 51.4
+     - 5,535.0, 6,010.7
+     - 12.7, 51.3
 
-The worst path of the whole slice is the DRAM side's input, from
-``dram_req_ready`` into ``dram_req_valid``, so that budget has the least room
-to grow. Hold is worst at FF for every interface.
+The worst port path is the DRAM side's input, from ``dram_req_ready`` into the
+occupancy count of the result merge, so that budget has the least room to grow.
+Only a path inside a bank is worse (23.3 ps at SS). Hold is worst at FF for
+every interface.
 
 Three kinds of port have a bound instead of a budget. ``rst_n`` and
 ``rst_reg_n`` must reach their synchronizers within one period of their clock
@@ -179,31 +179,31 @@ the register tree of ``clk``.
      - 30 and 8 ps
      - 300 and 8 ps
    * - mean insertion delay at SS, TT and FF (sign-off)
-     - 309.3, 220.4 and 170.3 ps
-     - 232.5, 166.7 and 129.1 ps
+     - 327.9, 236.2 and 184.0 ps
+     - 222.0, 161.1 and 126.2 ps
    * - insertion delay at the registers, late, SS (own check)
-     - 319.1 to 347.2 ps
-     - 238.4 to 246.8 ps
+     - 331.4 to 364.7 ps
+     - 232.1 to 234.9 ps
    * - insertion delay at the macros, late, SS (own check)
-     - 325.2 to 336.8 ps (SRAMs)
-     - 238.4 ps (sensor)
+     - 339.7 to 359.0 ps (SRAMs)
+     - 233.0 ps (sensor)
    * - skew over the registers (own check)
-     - 28.0 ps
-     - 8.4 ps
+     - 33.3 ps
+     - 2.7 ps
    * - largest offset of a port register from the mean, SS (sign-off)
-     - 10.0 ps
-     - 2.0 ps
+     - 16.3 ps
+     - 3.3 ps
    * - worst clock slew at a register, TT (sign-off)
-     - 28.5 ps
-     - below 28.5 ps
+     - 29.4 ps
+     - below 29.4 ps
 
 The top level must supply ``clk`` at 1.0 GHz and ``clk_reg`` at 100 MHz, each
 with its jitter and the top's own skew inside the uncertainty above. Because the
 budgets count from the mean insertion delay, the top's tree should bring the
 edge to ``clk`` that much earlier than to the neighbours' registers. For
 example, if the DRAM scheduler's registers see the edge at time T, the edge
-should reach the slice's ``clk`` pin at T - 309 ps at SS. The slice's delay
-shrinks to 170 ps at FF, so a top-level tree of the same kit's buffers follows
+should reach the slice's ``clk`` pin at T - 328 ps at SS. The slice's delay
+shrinks to 184 ps at FF, so a top-level tree of the same kit's buffers follows
 it best. Any difference between the two trees comes out of the port budgets, at
 setup in one direction and at hold in the other.
 
@@ -290,97 +290,97 @@ number of flops delivers the complement of the data shifted in.
      - west, y = 13.200
      - west, y = 14.160
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 1
      - west, y = 36.176
      - west, y = 37.200
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 2
      - west, y = 59.216
      - west, y = 60.176
      - ``clk``
-     - 1,087
+     - 1,123
      - the complement
    * - 3
      - west, y = 82.192
      - west, y = 83.216
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 4
      - west, y = 105.232
      - west, y = 106.256
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 5
      - west, y = 128.272
      - west, y = 129.232
      - ``clk``
-     - 1,087
+     - 1,123
      - the complement
    * - 6
      - west, y = 151.248
      - west, y = 152.272
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 7
      - west, y = 174.288
      - west, y = 175.312
      - ``clk``
-     - 1,087
+     - 1,123
      - the complement
    * - 8
      - west, y = 197.328
      - west, y = 198.288
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 9
      - west, y = 220.304
      - west, y = 221.328
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 10
      - west, y = 243.344
      - west, y = 244.368
      - ``clk``
-     - 1,087
+     - 1,123
      - the complement
    * - 11
      - west, y = 266.384
      - west, y = 267.344
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 12
      - west, y = 289.360
      - west, y = 290.384
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 13
      - west, y = 312.400
      - west, y = 313.424
      - ``clk``
-     - 1,087
+     - 1,123
      - the complement
    * - 14
      - west, y = 335.440
      - west, y = 336.400
      - ``clk``
-     - 1,088
+     - 1,124
      - the data
    * - 15
      - west, y = 358.416
      - west, y = 359.440
      - ``clk``
-     - 1,087
+     - 1,123
      - the complement
    * - 16
      - north, x = 105.276
@@ -410,8 +410,8 @@ room to spare.
      -
    * - inside the slice, from any scan pin to the first or last flop
      - 3,000
-     - 2,729 (``scan_in``), 2,775 (``scan_out``)
-     - 7.7 (``scan_in``), 44.8 (``scan_out``)
+     - 2,681 (``scan_in``), 2,782 (``scan_out``)
+     - 18.1 (``scan_in``), 47.9 (``scan_out``)
    * - ``scan_out`` through the top level and pads to the tester
      - 2,000
      -
@@ -470,7 +470,7 @@ level's grid up to those straps adds to it.
      - ``VSS``
    * - worst in the block (sign-off)
      - 10.7 mV, 1.70%, at the snoop queue macro of head 1 (42.8, 211.6 um)
-     - 10.2 mV, 1.62%, at a ``clk`` leaf buffer (47.7, 246.8 um)
+     - 9.8 mV, 1.55%, at the snoop queue macro of head 2 (25.5, 238.9 um)
    * - at the sensor's supply pins (own check, limit 6.3 mV)
      - 0.87 mV
      - 0.71 mV
@@ -478,7 +478,7 @@ level's grid up to those straps adds to it.
 The top must hold its grid's share within what the chip allows, less the
 block's own drop. For example, if the chip allows 3% (18.9 mV) from the supply
 to any cell, as the specification allows the slice, the top may drop at most
-8.2 mV on ``VDD`` and 8.7 mV on ``VSS`` up to the slice's straps. If the
+8.2 mV on ``VDD`` and 9.1 mV on ``VSS`` up to the slice's straps. If the
 sensor's 1% (6.3 mV) counts from the chip's supply as well, the straps near the
 sensor (x = 73 to 113 um) may drop at most 5.4 mV on ``VDD`` and 5.6 mV on
 ``VSS``.
@@ -563,9 +563,9 @@ side.
    * - Check
      - Slack
    * - read path (``valid`` into ``SENSOR_CODE``), setup at SS
-     - 5,417 ps
+     - 5,412 ps
    * - ``sel`` into the sensor, hold at FF
-     - 70.4 ps
+     - 72.2 ps
 
 Estimates
 ---------
@@ -583,13 +583,13 @@ static drop follows from this power, it is an estimate too.
    * - Part
      - Power (mW)
    * - standard cells and clock trees
-     - 30.1
+     - 31.4
    * - SRAMs from their Liberty views (2.82 a bank, 5.51 a snoop queue)
      - 67.2
    * - budgets (3.0 a bank, 1.0 a snoop queue, 1.26 for the sensor)
      - 53.3
    * - total
-     - 150.6
+     - 151.9
 
 Glitch power is left out, because the activity comes from a simulation
 without cell delays.
@@ -628,10 +628,10 @@ where the macro views' notes describe them.
    * - ``lib/ackee_dir_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the timing models, functional mode
    * - ``netlist/ackee_dir.v``
-     - the final netlist without taps, fill and decaps (101,832 instances)
+     - the final netlist without taps, fill and decaps (102,783 instances)
    * - ``netlist/ackee_dir_with_physical.v``
-     - the same with them (268,641 instances, of which 15,273 taps, 52,298
-       fill and 99,238 decaps)
+     - the same with them (268,418 instances, of which 15,273 taps, 51,657
+       fill and 98,705 decaps)
    * - ``spef/ackee_dir_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the parasitics of the final layout at each corner
    * - ``sdc/ackee_dir_func_SS.sdc`` and so on
@@ -646,8 +646,9 @@ abstract, and stops if it fails. Two builds of the same layout give byte-equal
 LEF, Liberty, SDC, SPEF and netlist files. From a fresh clone of commit
 beda88c, ``make handoff`` with the flow on 4 threads took 3 minutes 24 s from
 the RTL, and its LEF and Liberty files equalled the committed ones. The
-figures in this section come from that layout, whose flow inputs are unchanged
-since commit f729f48. The GDS is the flow's file, and its checksum
+figures in this section come from the hand-off build of the layout that the
+whole sign-off run of commit 0b1649c signed off, whose DEF, netlist and GDS
+checksums in ``manifest.txt`` equal that run's inputs. The GDS is the flow's file, and its checksum
 changes with every build, because the flow merges it again on every run of its
 final target and writes the time of the merge into it.
 
@@ -670,21 +671,21 @@ The arrivals are the same in both modes:
      - ``clk``, early and late
      - ``clk_reg``, early and late
    * - SS
-     - 282.38 and 331.03 ps
-     - 210.47 and 242.52 ps
+     - 295.81 and 351.62 ps
+     - 202.77 and 233.86 ps
    * - TT
-     - 201.58 and 233.94 ps
-     - 150.74 and 173.35 ps
+     - 214.69 and 249.23 ps
+     - 146.45 and 168.92 ps
    * - FF
-     - 155.67 and 179.83 ps
-     - 116.27 and 133.58 ps
+     - 166.62 and 193.56 ps
+     - 114.45 and 131.78 ps
 
 Timed on the routed design with the hand-off's parasitics, one corner a
-session, the numbered files give the same worst slack as the project's on
-input paths. On output paths they read less, because a port shares no clock
-path with the register that launches its data, so the common-path credit of
-the reference register is lost. The numbered files are therefore slightly
-pessimistic there:
+session, the numbered files give nearly the same worst slack as the project's
+on input paths, at most 2.3 ps less at SS and within 0.1 ps at FF. On output
+paths they read 27 to 54 ps less, because a port shares no clock path with the
+register that launches its data, so the common-path credit of the reference
+register is lost. The numbered files are therefore pessimistic there:
 
 .. list-table:: Worst slack, the project's constraints against the numbered ones (ps)
    :header-rows: 1
@@ -695,25 +696,25 @@ pessimistic there:
      - Output setup
      - Output hold
    * - func, SS
-     - 24.67, 24.67
-     - 22.47, 22.47
-     - 113.83, 102.64
-     - 80.95, 69.75
+     - 29.11, 26.85
+     - 39.29, 37.03
+     - 206.89, 153.34
+     - 116.03, 62.48
    * - func, FF
-     - 247.00, 247.00
-     - 8.02, 8.02
-     - 305.24, 299.49
-     - 33.12, 27.38
+     - 225.25, 225.16
+     - 13.05, 13.13
+     - 346.82, 319.96
+     - 50.24, 23.33
    * - shift, SS
-     - 2726.96, 2726.96
-     - 28.15, 28.16
-     - 2751.75, 2733.64
-     - 81.80, 62.18
+     - 2681.75, 2679.48
+     - 66.72, 64.46
+     - 2782.69, 2729.15
+     - 106.99, 53.44
    * - shift, FF
-     - 2847.85, 2847.85
-     - 10.82, 10.82
-     - 2860.74, 2854.99
-     - 25.95, 20.20
+     - 2830.91, 2830.82
+     - 19.37, 19.33
+     - 2874.54, 2847.68
+     - 47.46, 20.56
 
 Parasitics
 ~~~~~~~~~~
@@ -722,9 +723,9 @@ Each corner is extracted with the kit's ``rcx_patterns.rules`` after the via
 resistances that sign-off uses are set: 17.2 ohm a cut on V1 to V3, 11.8 on V4
 and V5, 8.2 on V6 and V7 and 6.3 on V8 and V9. The rules file holds one
 model, so the three files are in effect one RC corner: every one of the
-104,443 nets has the same total capacitance in all three. They differ only in
-how 10 to 14 nets are split into nodes, with at most 3.8 ohm between their
-summed resistances.
+105,405 nets has the same total capacitance in all three. They differ only in
+how 12 nets are split into nodes, with at most 0.5 ohm between their summed
+resistances.
 
 Placing the abstract
 ~~~~~~~~~~~~~~~~~~~~
