@@ -101,9 +101,11 @@ Known limits
 * The timing models have not been compared with flat timing of the slice in a
   top level. The model writer leaves out exceptions given with ``-through`` or
   ``-to``, so ``scan_out`` has plain clock-to-output arcs.
-* The numbered SDC files read 5.7 to 19.6 ps less slack on output paths than
-  the project's constraints, because a port shares no clock path with the
-  reference register (Integration notes, Hand-off views).
+* The numbered SDC files read 27 to 54 ps less slack on output paths than
+  the project's constraints, and up to 2.3 ps less on input paths at SS,
+  because a port shares no clock path with the reference register
+  (Integration notes, Hand-off views). The comparison was timed with OpenSTA
+  on the hand-off files of the layout of commit 0b1649c.
 * The global router merges the abstract's M7 obstructions into one rectangle,
   so the top level's DRAM read-data buses must be drawn as fixed wires on the
   reserved tracks (Integration notes, Hand-off views).
