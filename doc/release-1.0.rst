@@ -48,7 +48,11 @@ Figures
 
 The figures come from the whole sign-off run of commit 0b1649c, which gave
 SIGNOFF PASS (29 checks passed, 5 not applicable), and from the own checks on
-the same layout.
+the same layout. From a fresh clone of commit 2322ca0 with an empty HOME,
+``make signoff`` gave SIGNOFF PASS with the same figures (the record check, 21
+of 21) and every own check passed, and ``signoff run signoff/ackee_dir.toml
+--release`` gave SIGNOFF PASS at the release bars. Commit 2322ca0 differs from
+commit 0b1649c only in documents and run records, and later commits likewise.
 
 .. list-table::
    :header-rows: 1

@@ -21,3 +21,5 @@ eco-1-hold-target,2026-12-23,53aa1e5 (routed design of f729f48 in a copy),5_4_ec
 ci-0b1649c (placed; make test from a fresh clone),2026-12-23,0b1649c,3_place,-20.6,-87.1,-5.7,0,,14286
 route-2-change-set (timing only; before the ECO stage was wired),2026-12-23,6200b82,6_final (GDS),23.3,0,8.6,0,,
 route-2-change-set (whole run 6; ECO stage changed nothing),2026-12-23,0b1649c,6_final (GDS; SIGNOFF PASS),23.3,0,8.6,0,0,14983
+release-1.0 make signoff (fresh clone; whole run 7),2026-12-23,2322ca0,6_final (GDS; SIGNOFF PASS; record 21 of 21),23.3,0,8.6,0,0,14983
+release-1.0 --release (fresh clone; whole run 8),2026-12-23,2322ca0,6_final (GDS; SIGNOFF PASS at the release bars),23.3,0,8.6,0,0,14983

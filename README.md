@@ -73,8 +73,16 @@ The design is **signed off**. The whole sign-off run of commit 0b1649c
 and record on its recording run). Every own check passed on the same layout.
 The RTL was frozen at commit 8bbd98c, and one change set followed for review
 item DR-25 and the two placed paths that only the tree's repair closed (Plan,
-RTL freeze and outline). The outline did not move. Release 1.0 is described
-in `doc/release-1.0.rst`.
+RTL freeze and outline). The outline did not move.
+
+This is **release 1.0** (`doc/release-1.0.rst`). From a fresh clone of commit
+2322ca0 with an empty HOME, `make signoff` gave SIGNOFF PASS (30 checks
+passed, 4 not applicable), with the record check equal to the figures of the
+run of commit 0b1649c (21 of 21), the committed views equal to the rebuilt
+ones and every own check passed, in 29 minutes. `signoff run
+signoff/ackee_dir.toml --release` then gave SIGNOFF PASS in the same clone.
+Excerpts are in `runs/signoff/release-1.0_2322ca0.txt`. Later commits change
+only documents and run records.
 
 What is closed: the specification, the review table (every row, DR-25
 included), both protocol models, the RTL with its testbench, the sensor views,
