@@ -656,7 +656,7 @@ Constraints
 ~~~~~~~~~~~
 
 The project's constraints count each port budget from the clock arrival at
-one register of the built tree, which sign-off's helper ``at_mean_arrival``
+one register of the built tree, which sign-off's SDC procedure ``at_mean_arrival``
 picks as the one nearest the mean. The hand-off files write that arrival into
 the delays and source no other file. An input delay adds the late arrival for
 setup and the early one for hold, and an output delay takes off the early one
