@@ -602,7 +602,7 @@ addresses read 0 and ignore writes. Every register is 32 bits wide.
      - ``CTRL``
      - RW
      - 0
-     - ``[1:0]`` SLICE_ID, ``[4]`` PARITY_INJECT
+     - ``[1:0]`` SLICE_ID, ``[4]`` PARITY_INJECT, ``[8]`` ERR_CLEAR
    * - ``0x000C``
      - ``STATUS``
      - RO, core
@@ -655,9 +655,9 @@ addresses read 0 and ignore writes. Every register is 32 bits wide.
      - ``[11:0]`` last code, ``[16]`` a code has come since ``SENSOR_SEL`` was
        written
 
-Each error counter is 16 bits in ``[15:0]`` and stops at ``0xFFFF``. Only
-``rst_n`` clears the error counters. All error counters count per event, and
-for all four heads together.
+Each error counter is 16 bits in ``[15:0]`` and stops at ``0xFFFF``. The
+counters are cleared by ``rst_n`` and held at 0 by ``CTRL.ERR_CLEAR``. All
+error counters count per event, and for all four heads together.
 
 While ``CTRL.PARITY_INJECT`` is set, every tracker row that is written stores
 the wrong parity in each of its four entries. A later lookup of that set finds
@@ -669,6 +669,75 @@ The configuration (``CTRL``) lives in the register block. The register block
 sends the whole of it into the core again and again, one copy about every 10
 ``clk_reg`` cycles, so a write reaches the core within 40 ``clk_reg`` cycles
 and the core's copy is never older than that.
+
+Clearing the error counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section is new in release 1.1. In release 1.0, ``CTRL[8]`` reads 0 and
+ignores writes, and only ``rst_n`` clears the error counters. Because ``rst_n``
+goes with the links of all four heads, a counter that had reached ``0xFFFF``
+stayed there in service.
+
+``CTRL.ERR_CLEAR`` (bit 8, RW, reset 0) reads back as written. It acts through
+the core's copy of ``CTRL``, a register on ``clk`` that is loaded once in every
+copy round. In each ``clk`` cycle in which the core's copy of ERR_CLEAR is 1,
+every error counter is loaded with 0 at the end of the cycle, and the events of
+that cycle are dropped. In a cycle in which the copy is 0, the counters count
+as before. The copy changes at a ``clk`` edge, and the cycle that ends at that
+edge still follows the old value. So an event in the last cycle before the copy
+turns 1 is counted and cleared at the next edge, and an event in the first
+cycle after the copy turns 0 is counted.
+
+The copy rounds follow a four-phase handshake. While ``clk`` runs at least
+five times as fast as ``clk_reg`` (1.0 GHz against 100 MHz in service), the
+core answers each phase within one ``clk_reg`` cycle, and a round takes exactly
+7 ``clk_reg`` cycles. The times below count ``clk_reg`` cycles from the cycle
+in which ``reg_ack`` of the write to ``CTRL`` is high (cycle A).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - The new value enters the next copy round
+     - the round that starts in cycles A to A+6
+   * - The core's copy takes the new value
+     - in cycles A+2 to A+8
+   * - A read of an error counter returns 0 after a write of 1
+     - for a read whose ``reg_req`` is in cycle A+9 or later, until a write
+       of 0 has reached the core
+   * - The earliest write of 0 that leaves the 1 in the core
+     - acknowledged in cycle A+7 or later
+
+Firmware sets ERR_CLEAR, waits at least 7 ``clk_reg`` cycles after the
+acknowledge, and writes it back to 0. The core's copy is then 1 for at least
+one whole round (7 cycles, 70 ``clk`` cycles in service), and the counters are
+0 when it turns back to 0. A 1 and a 0 written less than 7 cycles apart may
+both fall between two rounds, so that the core never sees the 1 and the
+counters keep counting. Counting resumes within 9 cycles of the acknowledge of
+the write of 0.
+
+A read of an error counter returns the counter as it stands at the ``clk``
+edge on which the core takes the snapshot. A read whose ``reg_req`` comes
+before cycle A+9 of a write of 1 returns either the value from before the
+write (``0xFFFF`` for a saturated counter) or 0, and the order is free. A read
+while the copy of 0 is on its way returns 0 or the events counted since the
+core's copy turned 0. STATUS and ``CTRL`` reads are not affected.
+
+The bit and the resets:
+
+- A write of ``CTRL`` while ``rst_n`` alone is asserted is taken, because the
+  register block is not in reset. ``rst_n`` clears the core's copy and the
+  counters. The core's copies after ``rst_n`` ends carry ERR_CLEAR, and the
+  second of them reaches the core within 12 ``clk_reg`` cycles of the release,
+  before the readies rise, so the counters count nothing until ERR_CLEAR is
+  written 0.
+- While ``rst_reg_n`` is asserted, writes are ignored and ``CTRL`` returns to
+  0. The core keeps its last copy, so a copy of 1 goes on holding the counters
+  at 0 during the reset, and counting resumes once the first copy after the
+  release (ERR_CLEAR at 0) has reached the core, within 7 ``clk_reg`` cycles of
+  the release. A write that is acknowledged in the first two cycles of the
+  reset is lost with the rest of ``CTRL``.
 
 Thermal sensor
 --------------
