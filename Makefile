@@ -14,6 +14,7 @@ include flow/reports.mk
 include flow/handoff.mk
 include tools/sims.mk
 include tests/scan/scan.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff
