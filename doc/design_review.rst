@@ -226,3 +226,52 @@ The last two came from the slice testbench on the joined core.
        the next two that free. The bound at the ports is in the interface
        specification (Recalls).
      - ``test=device_progress``
+
+Review of release 1.1
+---------------------
+
+The error-counter clear (``CTRL.ERR_CLEAR``) was reviewed before its patch by
+a reviewer who had only the interface specification and the change as written
+up. The reviewer worked the cases in simulation of the patched RTL, with the
+clocks at 1.0 GHz and 100 MHz, drifting phases and synchronizers that resolve
+late. No RTL fault was found. The two serious findings and the minor ones that
+changed the text are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - The text said that a read before cycle A+9 of a write of 1 returns the
+       value from before the write or 0. The counter counts on until the core's
+       copy turns 1 (as late as A+8): ``ERR_CREDIT`` read 140 before the write
+       and 500 with ``reg_req`` in A+2.
+     - serious
+     - Such a read returns 0 or the counter as it stands at the snapshot.
+       Reads return 0 from A+7 (A+9 was loose), and once a read has returned
+       0, later reads return 0 until the copy of 0 arrives.
+     - ``test=err_clear``
+   * - DR-27
+     - The text said that a write acknowledged in the first cycles of
+       ``rst_reg_n`` is lost. A write acknowledged in the cycle in which
+       ``rst_reg_n`` falls can be captured into a copy round before the reset
+       reaches the register block (37 of 232 trials), so the counters are
+       cleared and held through the reset while ``CTRL`` reads 0 afterwards.
+     - serious
+     - The specification gives both outcomes: a write acknowledged in that
+       cycle may still reach the core, a later one is lost.
+     - ``test=err_clear``
+   * - DR-28
+     - The first copy after ``rst_n`` can carry ``CTRL`` from before a write
+       made during the reset (1,181 of 1,424 trials), and the timing claims
+       held only at the clock ratio of service (at 2x a round took 9 cycles
+       and a write of 0 in A+7 lost the 1).
+     - minor
+     - The first copy may be stale, the second arrives within 11 cycles, and
+       every time in the section is stated for 1.0 GHz and 100 MHz.
+     - ``test=err_clear``

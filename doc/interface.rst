@@ -666,9 +666,10 @@ the error, counts it once, treats the bad entries as unowned and sets the
 parity by the next write of the row while the bit is clear.
 
 The configuration (``CTRL``) lives in the register block. The register block
-sends the whole of it into the core again and again, one copy about every 10
-``clk_reg`` cycles, so a write reaches the core within 40 ``clk_reg`` cycles
-and the core's copy is never older than that.
+sends the whole of it into the core again and again, one copy every 7
+``clk_reg`` cycles in service, so a write reaches the core within 9 ``clk_reg``
+cycles of its acknowledge and the core's copy is never older than that. The
+next section gives the exact times.
 
 Clearing the error counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,56 +689,69 @@ edge still follows the old value. So an event in the last cycle before the copy
 turns 1 is counted and cleared at the next edge, and an event in the first
 cycle after the copy turns 0 is counted.
 
-The copy rounds follow a four-phase handshake. While ``clk`` runs at least
-five times as fast as ``clk_reg`` (1.0 GHz against 100 MHz in service), the
-core answers each phase within one ``clk_reg`` cycle, and a round takes exactly
-7 ``clk_reg`` cycles. The times below count ``clk_reg`` cycles from the cycle
-in which ``reg_ack`` of the write to ``CTRL`` is high (cycle A).
+The copy rounds follow a four-phase handshake. The times below hold in
+service, with ``clk`` at 1.0 GHz and ``clk_reg`` at 100 MHz. A round then
+takes exactly 7 ``clk_reg`` cycles, because the core answers each phase within
+one ``clk_reg`` cycle. That needs ``clk`` at least five times as fast as
+``clk_reg``; at lower ratios a round takes 8 or 9 cycles and the times below do
+not hold. They count ``clk_reg`` cycles from the cycle in which ``reg_ack`` of
+the write of 1 is high (cycle A), or of the write of 0 (cycle B).
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Time
-   * - The new value enters the next copy round
+   * - The new value enters a copy round
      - the round that starts in cycles A to A+6
-   * - The core's copy takes the new value
+   * - The core's copy turns 1
      - in cycles A+2 to A+8
-   * - A read of an error counter returns 0 after a write of 1
-     - for a read whose ``reg_req`` is in cycle A+9 or later, until a write
-       of 0 has reached the core
+   * - Every error counter reads 0
+     - for a read whose ``reg_req`` is in cycle A+7 or later, until the copy of
+       0 reaches the core
    * - The earliest write of 0 that leaves the 1 in the core
-     - acknowledged in cycle A+7 or later
+     - acknowledged in cycle A+7
+   * - The core's copy turns 0, and counting resumes
+     - in cycles B+2 to B+8
 
 Firmware sets ERR_CLEAR, waits at least 7 ``clk_reg`` cycles after the
 acknowledge, and writes it back to 0. The core's copy is then 1 for at least
-one whole round (7 cycles, 70 ``clk`` cycles in service), and the counters are
-0 when it turns back to 0. A 1 and a 0 written less than 7 cycles apart may
-both fall between two rounds, so that the core never sees the 1 and the
-counters keep counting. Counting resumes within 9 cycles of the acknowledge of
-the write of 0.
+one whole round (7 cycles, about 70 ``clk`` cycles), and the counters are 0
+when it turns back to 0. A 1 and a 0 written less than 7 cycles apart may both
+fall between two rounds, so that the core never sees the 1 and the counters
+keep counting.
 
 A read of an error counter returns the counter as it stands at the ``clk``
 edge on which the core takes the snapshot. A read whose ``reg_req`` comes
-before cycle A+9 of a write of 1 returns either the value from before the
-write (``0xFFFF`` for a saturated counter) or 0, and the order is free. A read
-while the copy of 0 is on its way returns 0 or the events counted since the
-core's copy turned 0. STATUS and ``CTRL`` reads are not affected.
+before cycle A+7 returns either 0 or the counter as it stands then, which has
+gone on counting since the write (a saturated counter still reads ``0xFFFF``).
+All seven counters are cleared at the same ``clk`` edge, and once a read has
+returned 0, every later read returns 0 until the copy of 0 reaches the core.
+A read while the copy of 0 is on its way returns 0 or the events counted since
+the core's copy turned 0. Reads of ``STATUS`` and ``CTRL`` are not affected.
 
 The bit and the resets:
 
 - A write of ``CTRL`` while ``rst_n`` alone is asserted is taken, because the
-  register block is not in reset. ``rst_n`` clears the core's copy and the
-  counters. The core's copies after ``rst_n`` ends carry ERR_CLEAR, and the
-  second of them reaches the core within 12 ``clk_reg`` cycles of the release,
-  before the readies rise, so the counters count nothing until ERR_CLEAR is
-  written 0.
+  register block is not in reset, unless a read of ``STATUS`` or of a counter
+  is still open (it completes only after the core leaves reset). ``rst_n``
+  clears the core's copy and the counters. The first copy after the release
+  may still carry the value from before the write, and every later one carries
+  the bit. The second arrives within 11 ``clk_reg`` cycles of the release, well
+  before the readies rise (about 260 ``clk`` cycles after it), and no error
+  event can come before the readies rise. So the counters count nothing until
+  ERR_CLEAR is written 0.
 - While ``rst_reg_n`` is asserted, writes are ignored and ``CTRL`` returns to
   0. The core keeps its last copy, so a copy of 1 goes on holding the counters
   at 0 during the reset, and counting resumes once the first copy after the
   release (ERR_CLEAR at 0) has reached the core, within 7 ``clk_reg`` cycles of
-  the release. A write that is acknowledged in the first two cycles of the
-  reset is lost with the rest of ``CTRL``.
+  the release.
+- An access that is in progress when ``rst_reg_n`` falls may still be
+  acknowledged (see Resets). Let S be the ``clk_reg`` cycle in which
+  ``rst_reg_n`` falls. A write of 1 acknowledged in cycle S may still reach the
+  core's copy, and then holds the counters at 0 until the first copy after the
+  release, although ``CTRL`` reads 0 after the reset. A write acknowledged in
+  cycle S+1 or later is lost with the rest of ``CTRL``.
 
 Thermal sensor
 --------------
