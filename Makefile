@@ -6,7 +6,7 @@
 # make model      protocol models (outside CI)
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
-#                 and the own checks
+#                 and the own checks, for release 1.0 and then for its ECO
 
 include flow/flow.mk
 include flow/checks.mk
@@ -21,7 +21,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: test function model unit signoff own-checks picture timing-excerpt
 
-test: function reset-x reset-x-selftest place equivalence early check-floorplan \
+test: function eco-function reset-x reset-x-selftest place equivalence early check-floorplan \
   check-floorplan-selftest checks-selftest
 
 # Lock, design.json, the bench on the RTL, coverage and the mutants
@@ -48,8 +48,9 @@ signoff: final
 	done; \
 	$(MAKE) --no-print-directory timing-excerpt || failed="$$failed timing-excerpt"; \
 	$(MAKE) --no-print-directory sensor-reports || failed="$$failed sensor-reports"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the hand-off views, the sign-off run and every own check passed"
+	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, release 1.0 and ECO"
 
 # Worst setup path at SS and hold path at FF of the sign-off run, and the ten
 # worst endpoints of each path group
@@ -72,3 +73,37 @@ picture: $(RESULTS)/6_final.def
 	$(PICTURE_PYTHON) flow/picture.py --def $< $(CHECK_LEFS) --out doc/ackee_dir.png \
 	  > $(FLOW_BUILD)/picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
 	@tail -1 $(FLOW_BUILD)/picture.log
+
+# ECO 1 from the released routed database: its layout, views, the whole
+# sign-off run of its configuration and the own checks on its layout
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/eco1
+ECO_HANDOFF := HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+  HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
+  HANDOFF_DIR=build/handoff-eco1 COMMITTED_VIEWS=views/$(ECO_NAME)
+
+.PHONY: eco-signoff eco-handoff-views eco-handoff-update eco-timing-excerpt eco-sensor-reports
+
+eco-signoff: eco-layout
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-handoff-views || failed="$$failed handoff"; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/$(ECO_NAME) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-timing-excerpt || failed="$$failed timing-excerpt"; \
+	$(MAKE) --no-print-directory eco-sensor-reports || failed="$$failed sensor-reports"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make eco-signoff: the ECO's views, its sign-off run and every own check passed"
+
+eco-handoff-views:
+	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
+
+eco-handoff-update:
+	@$(MAKE) --no-print-directory handoff-update $(ECO_HANDOFF)
+
+eco-timing-excerpt:
+	@mkdir -p build/reports-eco1
+	python3 scripts/timing_excerpt --run $(SIGNOFF_OUT)/$(ECO_NAME) > build/reports-eco1/timing_excerpt.txt
+	@head -3 build/reports-eco1/timing_excerpt.txt
+
+eco-sensor-reports:
+	@$(MAKE) --no-print-directory sensor-reports REPORT_RUN_DIR=$(SIGNOFF_OUT)/$(ECO_NAME) \
+	  REPORTS_DIR=build/reports-eco1

@@ -1,5 +1,5 @@
-# Hand-off views of the routed slice, in build/handoff
-# make handoff          every view, after the flow's final target
+# Hand-off views of the routed slice, in build/handoff (release 1.0) and build/handoff-eco1 (the ECO)
+# make handoff          every view of both layouts, after the flow's final target and the ECO
 # make handoff-update   the built LEF and Liberty files into views/ackee_dir
 # The inputs are the flow's final results unless given, for example
 # make handoff HANDOFF_DB=eco.odb HANDOFF_DEF=eco.def HANDOFF_NETLIST=eco.v HANDOFF_GDS=eco.gds
@@ -30,8 +30,9 @@ handoff_session = HANDOFF_DATABASE=$(abspath $(HANDOFF_DB)) $(3) \
   $(ORFS) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=handoff_$(2) \
   > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; exit 1)
 
-handoff: final
+handoff: final eco-layout
 	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory eco-handoff-views
 
 handoff-views:
 	@for input in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS); do \
