@@ -72,7 +72,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	$(ECO_ORFS) do-finish > $(ECO_LOGS)/finish.log 2>&1 || (tail -30 $(ECO_LOGS)/finish.log; exit 1)
 	$(ECO_ORFS) do-gds > $(ECO_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_LOGS)/gds.log; exit 1)
 
-$(RELEASED_RESULTS)/6_final.odb $(RELEASED_RESULTS)/5_1_grt.sdc $(RELEASED_REPORTS)/scan_chains.rpt:
+$(RELEASED_RESULTS)/6_final.odb $(RELEASED_REPORTS)/scan_chains.rpt:
 	@echo "$@ is missing: run make -f flow/flow.mk final first"; exit 1
 
 # Own checks on the ECO layout
@@ -91,8 +91,16 @@ eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb \
 	  SCAN_STITCH_REPORT=$(ECO_REPORTS)/scan_chains.rpt
 
-eco-check-floorplan:
-	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(ECO_RESULTS)/6_final.def
+# The floorplan check reads the placed design in 1.0. The ECO's final DEF
+# has fill cells, which it would count as placed cells, and lacks the routing
+# blockages, so the check reads a DEF written from the final database without
+# fill.
+eco-check-floorplan: $(ECO_RESULTS)/6_final_check.def
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$<
+
+$(ECO_RESULTS)/6_final_check.def: $(ECO_RESULTS)/6_final.gds eco/write_check_def.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/write_check_def.tcl) RUN_LOG_NAME_STEM=6_check_def \
+	  > /dev/null || (tail -20 $(ECO_LOGS)/6_check_def.log; exit 1)
 
 eco-checks:
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_RESULTS)/6_final.def \

@@ -171,14 +171,14 @@ proc copy_gate {model name near replacements output} {
 proc copy_load {model flop name replacements} {
   lassign [load_path $model] gate passes
   set near [location $flop]
-  set net [add_net "${name}_0"]
+  set net [add_net "${name}_net"]
   copy_gate $gate $name $near $replacements $net
   set stage 0
   foreach pass $passes {
     incr stage
-    set inst [add_cell [[$pass getMaster] getName] "${name}_$stage" $near]
+    set inst [add_cell [[$pass getMaster] getName] "${name}_stage$stage" $near]
     attach $inst [[[input_of $pass] getMTerm] getName] $net
-    set net [add_net "${name}_$stage"]
+    set net [add_net "${name}_stage${stage}_net"]
     attach $inst [[[output_of $pass] getMTerm] getName] $net
   }
   attach $flop D $net

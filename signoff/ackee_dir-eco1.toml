@@ -108,7 +108,46 @@ to = ["u_reg_block.reg_rdata"]
 reason = "snapshot held by the core until the next request; the register block loads it only on the synchronized acknowledge (u_reg_block.u_snap_ack_sync)"
 
 # ECO against the released layout
+# Kept: ports, pins, pin_order, outline and placement. Not kept:
+# - netlist: the ECO adds cells and nets, and rewires D, SI, CLK and SE pins
+# - logic: three new registers and their gates are more than sizes, buffers
+#   or pin swaps
+# - clock_tree: the three new flops are new sinks on the clk_reg and clk leaves
+# - base_layers: the new cells take sites of fill cells, so the base layers change
 [frozen]
-start = "build/flow/orfs/results/asap7/ackee_dir/base/6_final.odb"
+# The released database is compared as its DEF: sign-off's reader cannot
+# read the layout tool's .odb (a newer schema).
+start = "build/flow/orfs/results/asap7/ackee_dir/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO: new registers and gates are added in free sites, every released cell stays where it was"
+except = ["FILLER_*"]
+reason = "a functional ECO: new registers and gates go into free sites, every released cell stays where it was; the fill cells in a small window around each new cell are removed and the window is filled again, so fill cells may differ there"
+
+# Bounds from the size of the change (eco/err_clear.tcl)
+# cells_added: 3 registers, 3 inverters for their values, 3 copied load
+# gates with their 3 buffer stages (one hold buffer, two inverters), the
+# reg_wdata[8] port buffer, 7 counter buffers and 112 AND gates for the
+# counter bits, and an AND4 and OR2 for the CTRL read of bit 8: 134
+[[goal]]
+figure = "cells_added"
+max = 134
+
+# Released cells are neither removed, resized nor moved.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# nets_rerouted: 133 released nets gain or lose a pin (the D nets of the
+# 112 counter bits and of reg_rdata[8], the copied gates' inputs, the scan
+# links, the clock leaves, the scan enables and the reg_wdata[8] port) and
+# 134 nets are new: 267
+[[goal]]
+figure = "nets_rerouted"
+max = 267
