@@ -119,8 +119,7 @@ reason = "snapshot held by the core until the next request; the register block l
 # read the layout tool's .odb (a newer schema).
 start = "build/flow/orfs/results/asap7/ackee_dir/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "a functional ECO: new registers and gates go into free sites, every released cell stays where it was; the fill cells in a small window around each new cell are removed and the window is filled again, so fill cells may differ there"
+reason = "a functional ECO: new registers and gates go into free sites, every released cell stays where it was; fill cells are not compared"
 
 # Bounds from the size of the change (eco/err_clear.tcl)
 # cells_added: 3 registers, 3 inverters for their values, 3 copied load
