@@ -78,7 +78,7 @@ $(RELEASED_RESULTS)/6_final.odb $(RELEASED_REPORTS)/scan_chains.rpt:
 # Own checks on the ECO layout
 # The same targets as for 1.0, pointed at the ECO variant's files. The IR
 # check at the sensor reads the voltage maps of the ECO's layout sign-off run.
-ECO_SIGNOFF_LAYOUT := $(SIGNOFF_OUT)/eco-layout
+ECO_SIGNOFF_LAYOUT = $(SIGNOFF_OUT)/eco-layout
 
 eco-own-checks:
 	@failed=""; \
@@ -103,6 +103,6 @@ $(ECO_RESULTS)/6_final_check.def: $(ECO_RESULTS)/6_final.gds eco/write_check_def
 	  > /dev/null || (tail -20 $(ECO_LOGS)/6_check_def.log; exit 1)
 
 eco-checks:
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	$(MAKE) --no-print-directory checks FLOW_VARIANT=$(ECO_VARIANT) CHECK_DEF=$(ECO_RESULTS)/6_final.def \
 	  CHECK_IR_DIR=$(ECO_SIGNOFF_LAYOUT)/ir CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
