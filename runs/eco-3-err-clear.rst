@@ -122,7 +122,54 @@ every target met and left the database as it was.
      - 9.02
      - 9.07
 
-Sign-off timing of 1.0 was setup +23.3 ps and hold +8.6 ps.
+Sign-off's timing group (``signoff run signoff/ackee_dir-eco1.toml --only
+timing --out build/signoff/eco-timing``, commit 483f817) passed parasitics,
+electrical, slack and corners. Its worst slack in ps, from each scene's
+``sta.tsv``, against the whole sign-off run of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - 1.0
+     - ECO
+     - ECO endpoint
+   * - func
+     - setup at SS
+     - 23.3
+     - 23.3
+     - ``g_bank[9].u_bank.write_row[127]``
+   * - func
+     - hold at FF
+     - 8.6
+     - 8.7
+     - ``g_bank[10].u_bank.u_ram.u_macro/wd_in[97]``
+   * - shift
+     - setup at SS
+     -
+     - 682.0
+     - ``u_reg_block.u_sensor_if.code_fresh``
+   * - shift
+     - hold at FF
+     -
+     - 8.7
+     - as in func
+
+The new logic is not on the worst paths: the counter bits have 34.2 ps of
+setup at SS, and the new registers and counters at least 12.4 ps of hold at
+FF (``u_core_regs.err_count[2][2]`` SI).
+
+Layout and own checks
+---------------------
+
+``--only layout --out build/signoff/eco-layout`` passed placement, grid,
+macros, routing, power and IR (SIGNOFF PARTIAL, 6 passed, antenna not
+applicable; cell area 14,996 um2, power 151.87 mW). DRC and LVS are groups
+of their own and were not run. ``make eco-scan-shift`` passed all 17 chains,
+and ``make eco-check-floorplan`` and ``make eco-checks`` (SLVT share, IR at
+the sensor from that run's maps, M7 tracks, utilization, clock trees)
+passed.
 
 What failed first
 -----------------

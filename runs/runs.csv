@@ -23,3 +23,4 @@ route-2-change-set (timing only; before the ECO stage was wired),2026-12-23,6200
 route-2-change-set (whole run 6; ECO stage changed nothing),2026-12-23,0b1649c,6_final (GDS; SIGNOFF PASS),23.3,0,8.6,0,0,14983
 release-1.0 make signoff (fresh clone; whole run 7),2026-12-23,2322ca0,6_final (GDS; SIGNOFF PASS; record 21 of 21),23.3,0,8.6,0,0,14983
 release-1.0 --release (fresh clone; whole run 8),2026-12-23,2322ca0,6_final (GDS; SIGNOFF PASS at the release bars),23.3,0,8.6,0,0,14983
+eco-3-err-clear (make eco-layout; sign-off groups logic, layout and timing; DRC and LVS not run),2026-12-24,483f817,6_final (GDS; frozen: 134 cells added, 0 removed or moved, 268 nets rerouted),23.3,0,8.7,,,14996
