@@ -123,8 +123,9 @@ every target met and left the database as it was.
      - 9.07
 
 Sign-off's timing group (``signoff run signoff/ackee_dir-eco1.toml --only
-timing --out build/signoff/eco-timing``, commit 483f817) passed parasitics,
-electrical, slack and corners. Its worst slack in ps, from each scene's
+timing --out build/signoff/eco-timing``, commit 483f817) passed all 8
+checks of the group (SIGNOFF PARTIAL, 8 passed; setup_slack_ns=0.023322,
+hold_slack_ns=0.008674). Its worst slack in ps, from each scene's
 ``sta.tsv``, against the whole sign-off run of release 1.0:
 
 .. list-table::
