@@ -76,14 +76,13 @@ picture: $(RESULTS)/6_final.def
 
 # ECO 1 from the released routed database: its layout, views, the whole
 # sign-off run of its configuration and the own checks on its layout
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/eco1
 ECO_HANDOFF := HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
   HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
   HANDOFF_DIR=build/handoff-eco1 COMMITTED_VIEWS=views/$(ECO_NAME)
 
 .PHONY: eco-signoff eco-handoff-views eco-handoff-update eco-timing-excerpt eco-sensor-reports
 
-eco-signoff: eco-layout
+eco-signoff: eco-layout eco-synth
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-handoff-views || failed="$$failed handoff"; \
 	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/$(ECO_NAME) || failed="$$failed signoff"; \

@@ -53,7 +53,7 @@ ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_ORFS := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: eco-layout eco-own-checks eco-scan-shift eco-checks eco-check-floorplan
+.PHONY: eco-layout eco-own-checks eco-reset-x eco-scan-shift eco-checks eco-check-floorplan
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 	@cat $(ECO_REPORTS)/5_3_err_clear.rpt $(ECO_REPORTS)/5_4_eco.rpt
@@ -76,16 +76,21 @@ $(RELEASED_RESULTS)/6_final.odb $(RELEASED_REPORTS)/scan_chains.rpt:
 	@echo "$@ is missing: run make -f flow/flow.mk final first"; exit 1
 
 # Own checks on the ECO layout
-# The same targets as for 1.0, pointed at the ECO variant's files. The IR
-# check at the sensor reads the voltage maps of the ECO's layout sign-off run.
-ECO_SIGNOFF_LAYOUT = $(SIGNOFF_OUT)/eco-layout
+# The same targets as for 1.0, pointed at the ECO variant's files and the
+# patched RTL. The IR check at the sensor reads the voltage maps of the ECO's
+# whole sign-off run (ECO_SIGNOFF_RUN=build/signoff/eco-layout after an --only
+# layout run), and the reserved-track check reads the ECO's committed abstract.
+ECO_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(ECO_NAME)
 
 eco-own-checks:
 	@failed=""; \
-	for check in eco-scan-shift eco-check-floorplan eco-checks; do \
+	for check in eco-reset-x eco-scan-shift eco-check-floorplan eco-checks; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ECO own checks failed:$$failed"; exit 1; fi
+
+eco-reset-x: $(ECO_STAMP)
+	$(MAKE) --no-print-directory reset-x RESET_RTL="$(ECO_RTL)" SIM_BUILD=$(ECO_BUILD)/sims
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb \
@@ -104,5 +109,5 @@ $(ECO_RESULTS)/6_final_check.def: $(ECO_RESULTS)/6_final.gds eco/write_check_def
 
 eco-checks:
 	$(MAKE) --no-print-directory checks FLOW_VARIANT=$(ECO_VARIANT) CHECK_DEF=$(ECO_RESULTS)/6_final.def \
-	  CHECK_IR_DIR=$(ECO_SIGNOFF_LAYOUT)/ir CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_IR_DIR=$(ECO_SIGNOFF_RUN)/ir CHECK_ABSTRACT=views/$(ECO_NAME)/$(DESIGN_NAME).lef CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
