@@ -58,11 +58,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,limits",
-      "+test=registers",
+      "+test=registers,err_clear",
       "+test=recall",
       "+test=device",
       "+test=device_progress",
-      "+test=errors",
+      "+test=errors,err_saturate",
       "+test=reset_core",
       "+test=reset_reg +reg_period_ns=10.07",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
