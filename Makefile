@@ -80,7 +80,8 @@ ECO_HANDOFF := HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_RESULTS)/
   HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
   HANDOFF_DIR=build/handoff-eco1 COMMITTED_VIEWS=views/$(ECO_NAME)
 
-.PHONY: eco-signoff eco-handoff-views eco-handoff-update eco-timing-excerpt eco-sensor-reports
+.PHONY: eco-signoff eco-picture eco-handoff-views eco-handoff-update eco-timing-excerpt eco-sensor-reports \
+  eco-record-sensor-reports
 
 eco-signoff: eco-layout eco-synth
 	@failed=""; \
@@ -91,6 +92,12 @@ eco-signoff: eco-layout eco-synth
 	$(MAKE) --no-print-directory eco-sensor-reports || failed="$$failed sensor-reports"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco-signoff: the ECO's views, its sign-off run and every own check passed"
+
+# README picture of the ECO's layout, as make picture draws release 1.0
+eco-picture: $(ECO_RESULTS)/6_final.def
+	$(PICTURE_PYTHON) flow/picture.py --def $< $(CHECK_LEFS) --out doc/ackee_dir.png \
+	  > $(FLOW_BUILD)/picture_eco1.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture_eco1.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/picture_eco1.log
 
 eco-handoff-views:
 	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
@@ -106,3 +113,8 @@ eco-timing-excerpt:
 eco-sensor-reports:
 	@$(MAKE) --no-print-directory sensor-reports REPORT_RUN_DIR=$(SIGNOFF_OUT)/$(ECO_NAME) \
 	  REPORTS_DIR=build/reports-eco1
+
+# For example make eco-record-sensor-reports RUN="the whole sign-off run of the ECO at commit 956f860"
+eco-record-sensor-reports:
+	@$(MAKE) --no-print-directory record-sensor-reports REPORT_RUN_DIR=$(SIGNOFF_OUT)/$(ECO_NAME) \
+	  REPORTS_DIR=build/reports-eco1 RECORD_SUFFIX=-eco1 RUN="$(RUN)"

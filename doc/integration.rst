@@ -16,8 +16,26 @@ are written by ``make handoff``, and the README lists its files.
 
 Figures in a column or table marked *as built* come from the whole sign-off run
 of commit 0b1649c (``signoff run signoff/ackee_dir.toml -j 6 --record``, which
-gave SIGNOFF PASS) and from the project's own checks on the same layout. A later run replaces them in those places only. Every other
-figure is a requirement or a setting of the constraints and the flow.
+gave SIGNOFF PASS) and from the project's own checks on the same layout. A
+later run replaces them in those places only. Every other figure is a
+requirement or a setting of the constraints and the flow.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.ERR_CLEAR`` (Interface specification, Register port,
+Clearing the error counters) as an ECO on the routed layout of release 1.0.
+The die, the core, every pin and every released cell stay where they were,
+and 134 cells are added in free sites: three registers, their load gates, an
+AND gate in front of each of the 112 counter bits, the read-back of bit 8 and
+a buffer on ``reg_wdata[8]``, which now has a load. The abstract is unchanged,
+and the timing models differ only at that pin. The views of 1.1 are in
+``views/ackee_dir-eco1/`` and, with the rest of the hand-off files, written to
+``build/handoff-eco1`` by ``make handoff``. Chains 15 and 16 are one and two
+flops longer (Scan). The other tables marked as built are those of 1.0. The
+ECO's whole sign-off run gave the same worst setup slack (+23.3 ps), a worst
+hold slack of +8.7 ps (1.0: +8.6 ps) and the same power (151.87 mW), and the
+release notes of 1.1 list its figures.
 
 Pins
 ----
@@ -380,14 +398,19 @@ number of flops delivers the complement of the data shifted in.
      - west, y = 358.416
      - west, y = 359.440
      - ``clk``
-     - 1,123
-     - the complement
+     - 1,124
+     - the data
    * - 16
      - north, x = 105.276
      - north, x = 105.564
      - ``clk_reg``
-     - 71
+     - 73
      - the complement
+
+The lengths are those of release 1.1. Its ECO added the core's copy of
+``CTRL.ERR_CLEAR`` to chain 15 and the two new register-block flops to chain
+16. In release 1.0, chain 15 had 1,123 flops and gave the complement, and
+chain 16 had 71.
 
 The west scan pins are on M6, 0.070 x 0.032 um, clear of the M4 pins. Chain
 16's pins are on M5 like the rest of the north edge.

@@ -18,3 +18,22 @@ ackee_dir,setup_slack_ns,0.023322
 ackee_dir,synth_cells,82916
 ackee_dir,timed_endpoints,77920
 ackee_dir,wire_length_um,922375
+ackee_dir-eco1,bench_cycles,4295
+ackee_dir-eco1,bench_dev_rate_pct,99.2
+ackee_dir-eco1,bench_host_rate_pct,99.4
+ackee_dir-eco1,bench_latency_cycles,7
+ackee_dir-eco1,bench_window_from_ns,694
+ackee_dir-eco1,bench_window_to_ns,3694
+ackee_dir-eco1,cell_area_um2,14996
+ackee_dir-eco1,core_area_um2,67835
+ackee_dir-eco1,die_area_um2,69490.7
+ackee_dir-eco1,excepted_endpoints,5488
+ackee_dir-eco1,exceptions,25
+ackee_dir-eco1,hold_slack_ns,0.008674
+ackee_dir-eco1,max_delays_ns,16
+ackee_dir-eco1,period_ns,1
+ackee_dir-eco1,power_mw,151.872
+ackee_dir-eco1,setup_slack_ns,0.023322
+ackee_dir-eco1,synth_cells,82665
+ackee_dir-eco1,timed_endpoints,77932
+ackee_dir-eco1,wire_length_um,922879

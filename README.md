@@ -9,24 +9,28 @@ scheduler tagged with the lookup result. Sixteen tracker banks, each a
 256x128 SRAM, hold four ways a set; an overflowing set recalls its victim from
 the owning head through one of four snoop queues (32x46 SRAMs). The slice is
 built in ASAP7 at 1.0 GHz as one flat level, with the analog team's thermal
-sensor as a black box on the south edge.
+sensor as a black box on the south edge. Release 1.1 adds a clear of the
+error counters from the register port (`CTRL.ERR_CLEAR`), made as an ECO on
+the routed layout of release 1.0.
 
 ![Routed slice](doc/ackee_dir.png)
 
-The routed design of commit 0b1649c, drawn by `make picture` without the power
-grid or the wires. Registers are coloured by the unit in their names, and the
+The routed design of release 1.1 (the ECO's layout, commit 956f860), drawn by
+`make eco-picture` without the power grid or the wires. Registers are coloured by the unit in their names, and the
 other cells by the unit of the nearest register in the netlist. Black marks
 are clock buffers. The ticks along the edges are the pins, grouped by
 interface, and the dashed box is the sensor's 5 um halo.
 
 ## Targets
 
-Figures come from the whole sign-off run of commit 0b1649c (`signoff run
-signoff/ackee_dir.toml -j 6 --record`, SIGNOFF PASS) and from `make
-own-checks`, `make sensor-reports` and `make timing-excerpt` on the same
-layout. Excerpts are in `runs/signoff/ackee_dir_0b1649c.txt` and
-`runs/signoff/timing_0b1649c.txt`, and the run's figures in
-`runs/signoff.csv`. Placed figures come from the CI run of the same commit.
+Figures are those of release 1.1. They come from the whole sign-off run of the
+ECO's configuration at commit 956f860 (`signoff run
+signoff/ackee_dir-eco1.toml -j 6 --record`, SIGNOFF PASS) and from `make
+eco-own-checks` on the same layout. Where a figure cannot change in the ECO
+(the die, placed figures, the sensor reports and clock trees of 1.0), it comes
+from the whole run of release 1.0 at commit 0b1649c and its own checks, and
+the row says so. Excerpts are in `runs/signoff/ackee_dir-eco1_956f860.txt`,
+and both runs' figures in `runs/signoff.csv`.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold, with
 extracted parasitics, 5% OCV, 10% on the typical-only SRAMs and the
 specification's uncertainty. Every figure that involves the SRAMs or their
@@ -35,31 +39,32 @@ power is an estimate.
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS | worst setup slack +23.3 ps (func, SS); shift +682 ps | met |
-| Hold | met at every corner | worst +8.6 ps (func and shift, FF) | met |
+| Hold | met at every corner | worst +8.7 ps (func and shift, FF; 1.0: +8.6 ps) | met |
 | Host acceptance, sustained workload | at least 99% | 99.4% (`bench_host_rate_pct`) | met |
 | Device-read acceptance | at least 99% | 99.2% (`bench_dev_rate_pct`) | met |
 | Latency, host request to DRAM side | at most 8 cycles | 7 (`bench_latency_cycles`) | met |
-| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 82,916 synthesized at depth 8; 102,762 placed standard cells after repair | depth set to 8 |
+| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 82,916 synthesized at depth 8 (patched RTL of 1.1: 82,665); 102,896 standard cells in the ECO's layout, 102,762 in 1.0's | depth set to 8 |
 | Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2, goal 69,490 to 69,491), core 184.194 x 368.28 um | met |
-| Utilization | as placed | 57.5% of the core with macros; 38.7% of the free core (own check) | recorded |
+| Utilization | as placed | 57.6% of the core with macros; 38.7% of the free core (own check) | recorded |
 | Static IR drop | at most 3% a rail | 1.70% (10.7 mV) on VDD, 1.55% (9.8 mV) on VSS | met |
 | IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at each of the 12 M5 pin shapes (own check and `runs/sensor-ir.txt`) | met |
 | Sensor interface timing | met | read path +5,412 ps setup at SS; `sel` hold +72.2 ps at FF; every pin at SS, TT and FF in `runs/sensor-timing.txt` | met |
-| Clock trees | skew bounded | `clk` skew 33.3 ps, insertion 331 to 365 ps, SRAMs 340 to 359 ps; `clk_reg` 232 to 235 ps (own check); sign-off's clock skew 31.3 ps | met |
+| Clock trees | skew bounded | `clk` skew 33.2 ps, insertion 332 to 365 ps, SRAMs 340 to 359 ps; `clk_reg` 232 to 235 ps (own check); sign-off's clock skew 31.3 ps | met |
 | SLVT share | at most 35% of cells | 3.8% by count, 2.6% by area | met |
-| Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the routed DEF and in the abstract | met |
+| Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the ECO's routed DEF and in its abstract | met |
 | Power at SS, workload window | recorded | 151.9 mW, of which 120.5 mW macro budgets and Liberty power | recorded |
 | Routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers (71,520 markers in 13 rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins, since the kit has no LVS deck | met |
 | Antenna | clean | the flow's check finds 0 violations; sign-off's check is not applicable, since the kit has no antenna rules | not judged by sign-off |
-| Equivalence (layout to synthesis and to RTL) | proved | proved, scan held off | met |
-| Hand-off views | equal to a fresh build | abstract and SS, TT and FF timing models equal the rebuilt ones (sign-off's rebuilt check, 4 of 4) | met |
-| Scan | every chain shifts | 17 chains (16 of 1,123 to 1,124 flops on `clk`, 71 on `clk_reg`) all pass the shift run | met |
-| Reset | no control output unknown after reset | 10 control outputs known for 600 cycles from an all-X start | met |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.34% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | met |
+| Equivalence (layout to synthesis and to RTL) | proved | the ECO's layout proved against the patched RTL and its synthesis, scan held off | met |
+| ECO against the released layout | ports, pins, pin order, outline and placement kept; goals from the change's size | all five kept; 134 cells added (goal 134), 0 removed, resized or moved (goals 0), 268 nets rerouted (goal 272) | met |
+| Hand-off views | equal to a fresh build | the 1.1 abstract and SS, TT and FF timing models (`views/ackee_dir-eco1/`) equal the rebuilt ones (sign-off's rebuilt check, 4 of 4), as do 1.0's | met |
+| Scan | every chain shifts | 17 chains (16 of 1,123 to 1,124 flops on `clk`, 73 on `clk_reg`) all pass the shift run on the ECO's netlist | met |
+| Reset | no control output unknown after reset | 10 control outputs known for 600 cycles from an all-X start, patched RTL | met |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.34% of branches (patched copy) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (patched copy) | met |
 | Protocol models | pass, under 5 minutes each | messages 166 s, pipeline 294 s; 18 of 18 fault switches caught | met (commit edef69b) |
-| Placed setup slack before the tree | within about 50 ps | -20.6 ps worst, -87.1 ps total (CI run of commit 0b1649c) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (commit 0b1649c) | met |
+| Placed setup slack before the tree | within about 50 ps | -20.6 ps worst, -87.1 ps total (CI run of commit 0b1649c; the ECO has no placement stage) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for the ECO (commit 956f860) and for release 1.0 (commit 0b1649c) | met |
 
 The slice is one flat level, so there is no flat timing across a hierarchy to
 join: sign-off times the whole layout at once, and no own script for it is
