@@ -47,8 +47,8 @@ power is an estimate.
 | Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2, goal 69,490 to 69,491), core 184.194 x 368.28 um | met |
 | Utilization | as placed | 57.6% of the core with macros; 38.7% of the free core (own check) | recorded |
 | Static IR drop | at most 3% a rail | 1.70% (10.7 mV) on VDD, 1.55% (9.8 mV) on VSS | met |
-| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at each of the 12 M5 pin shapes (own check and `runs/sensor-ir.txt`) | met |
-| Sensor interface timing | met | read path +5,412 ps setup at SS; `sel` hold +72.2 ps at FF; every pin at SS, TT and FF in `runs/sensor-timing.txt` | met |
+| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at each of the 12 M5 pin shapes (own check and `runs/sensor-ir-eco1.txt`) | met |
+| Sensor interface timing | met | read path +5,412 ps setup at SS; `sel` hold +72.2 ps at FF; every pin at SS, TT and FF in `runs/sensor-timing-eco1.txt` | met |
 | Clock trees | skew bounded | `clk` skew 33.2 ps, insertion 332 to 365 ps, SRAMs 340 to 359 ps; `clk_reg` 232 to 235 ps (own check); sign-off's clock skew 31.3 ps | met |
 | SLVT share | at most 35% of cells | 3.8% by count, 2.6% by area | met |
 | Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the ECO's routed DEF and in its abstract | met |
