@@ -91,9 +91,13 @@ Figures
 -------
 
 The figures come from the whole sign-off run of the ECO's configuration at
-commit 956f860 (``signoff run signoff/ackee_dir-eco1.toml -j 6 --record``),
-and from the own checks on the ECO's layout. The 1.0 column is the whole run
-of commit 0b1649c.
+commit 956f860 (``signoff run signoff/ackee_dir-eco1.toml -j 6 --record``,
+SIGNOFF PASS), and from the own checks on the ECO's layout. The 1.0 column is
+the whole run of commit 0b1649c. From a fresh clone of commit 629a427 with an
+empty HOME, ``make signoff`` rebuilt both layouts and gave SIGNOFF PASS for
+each, with the record check equal to these figures (21 of 21 each) and every
+own check passed, and ``signoff run signoff/ackee_dir-eco1.toml --release``
+gave SIGNOFF PASS at the release bars.
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,5 @@ release-1.0 --release (fresh clone; whole run 8),2026-12-23,2322ca0,6_final (GDS
 eco-3-err-clear (make eco-layout; sign-off groups logic, layout and timing; DRC and LVS not run),2026-12-24,483f817,6_final (GDS; frozen: 134 cells added, 0 removed or moved, 268 nets rerouted),23.3,0,8.7,,,14996
 eco-3-err-clear (whole run 1 of the ECO configuration; bench patch not yet in),2026-12-24,41d9d0f,6_final (GDS; SIGNOFF FAIL on record only: no rows yet),23.3,0,8.7,0,0,14996
 eco-3-err-clear (whole run 2; --record; bench patch in),2026-12-24,956f860,6_final (GDS; SIGNOFF PASS; frozen kept; 134 cells added),23.3,0,8.7,0,0,14996
+release-1.1 make signoff (fresh clone; 1.0 then the ECO),2026-12-24,629a427,6_final of both (GDS; SIGNOFF PASS for both; record 21 of 21 each),23.3,0,8.7,0,0,14996
+release-1.1 --release of the ECO (fresh clone),2026-12-24,629a427,6_final (GDS; SIGNOFF PASS at the release bars),23.3,0,8.7,0,0,14996

@@ -88,6 +88,15 @@ size of the change.
   and the record was written. The frozen check kept ports, pins, pin order,
   outline and placement, with 134 cells added and none removed, resized or
   moved. `make eco-own-checks` passed on the same layout.
+* From a fresh clone of commit 629a427 with an empty HOME, `make signoff`
+  rebuilt release 1.0 and then the ECO and gave SIGNOFF PASS for both (1.0:
+  30 passed, record 21 of 21 against the run of commit 0b1649c; ECO: 31
+  passed, record 21 of 21, frozen and goals passed, rebuilt views 4 of 4), and
+  every own check and its bad case passed on both layouts, in 63 minutes.
+  `signoff run signoff/ackee_dir-eco1.toml --release` then gave SIGNOFF PASS
+  in the same clone (23 minutes). Excerpts are in
+  `runs/signoff/release-1.1_629a427.txt`. Later commits change only documents
+  and run records.
 * Release 1.0 stays as signed off: the whole run of commit 0b1649c gave
   SIGNOFF PASS (29 passed), repeated from a fresh clone of commit 2322ca0
   (`runs/signoff/release-1.0_2322ca0.txt`).
@@ -151,7 +160,8 @@ What is open or not judged:
 ## Running it
 
 `make test` is the test command, and what CI runs (`.ci/run` installs its
-packages and calls it). It runs the sign-off command's lock, design, bench,
+packages and calls it, 10 minutes 27 s from a fresh clone of commit be8cba8
+with an empty HOME). It runs the sign-off command's lock, design, bench,
 coverage and mutant checks for release 1.0 and again for the ECO's patched
 copy (`make eco-function`), the four-state reset run and its
 bad case, synthesis and the flow through global placement, the equivalence
