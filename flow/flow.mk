@@ -30,8 +30,21 @@ RTL_SOURCES := $(shell if [ -f design.json ]; then \
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS ?= 8
+
+# What the flow starts from: the netlist of the RTL, the ORFS settings and the
+# equivalence check's reference. A flow variant with settings and scripts of
+# its own keeps them in flow/VARIANT/ (config.mk for ORFS, variant.mk for this
+# file), which may change these and add stage inputs (variant_stage_NAME).
+FLOW_CONFIG := flow/config.mk
+FLOW_NETLIST := $(SYNTH_NETLIST)
+FLOW_RTL := $(RTL_SOURCES)
+FLOW_STAGES_DIR := $(SYNTH_DIR)/stages
+FLOW_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+-include flow/$(FLOW_VARIANT)/variant.mk
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   MAKE_TRACKS=$(abspath flow/make_tracks.tcl) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
@@ -39,19 +52,31 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Stage inputs that ORFS does not track: a change removes that stage's
 # database, and ORFS then redoes it and every stage after it.
-stage_1_synth := $(FUNC_SDC) flow/check_constraints.tcl flow/checks.tcl
+stage_1_synth := $(FUNC_SDC) flow/check_constraints.tcl flow/checks.tcl \
+  $(variant_stage_1_synth)
 stage_2_1_floorplan := flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl \
-  flow/scan_swap.tcl flow/pins.tcl flow/floorplan_plan.tcl
-stage_2_2_floorplan_macro := flow/macro_place.tcl
-stage_2_4_floorplan_pdn := flow/pdn.tcl flow/check_supply.tcl
-stage_3_3_place_gp := flow/scan_stitch.tcl
-stage_3_4_place_resized := flow/check_placed.tcl flow/checks.tcl
-stage_3_5_place_dp := flow/write_placed_def.tcl
-stage_4_1_cts := flow/cts_pre.tcl flow/cts_post.tcl
-stage_5_1_grt := flow/fastroute.tcl
-stage_5_2_route := flow/reserve_m7.tcl
-stage_5_4_eco := flow/eco.tcl constraints/ackee_dir_shift.sdc
-stage_6_1_fill := flow/final_pre.tcl
+  flow/scan_swap.tcl flow/pins.tcl flow/floorplan_plan.tcl \
+  $(variant_stage_2_1_floorplan)
+stage_2_2_floorplan_macro := flow/macro_place.tcl \
+  $(variant_stage_2_2_floorplan_macro)
+stage_2_4_floorplan_pdn := flow/pdn.tcl flow/check_supply.tcl \
+  $(variant_stage_2_4_floorplan_pdn)
+stage_3_3_place_gp := flow/scan_stitch.tcl \
+  $(variant_stage_3_3_place_gp)
+stage_3_4_place_resized := flow/check_placed.tcl flow/checks.tcl \
+  $(variant_stage_3_4_place_resized)
+stage_3_5_place_dp := flow/write_placed_def.tcl \
+  $(variant_stage_3_5_place_dp)
+stage_4_1_cts := flow/cts_pre.tcl flow/cts_post.tcl \
+  $(variant_stage_4_1_cts)
+stage_5_1_grt := flow/fastroute.tcl \
+  $(variant_stage_5_1_grt)
+stage_5_2_route := flow/reserve_m7.tcl \
+  $(variant_stage_5_2_route)
+stage_5_4_eco := flow/eco.tcl constraints/ackee_dir_shift.sdc \
+  $(variant_stage_5_4_eco)
+stage_6_1_fill := flow/final_pre.tcl \
+  $(variant_stage_6_1_fill)
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp \
   3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_4_eco 6_1_fill
 
@@ -65,7 +90,7 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 	@grep -h -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
 # The flow starts from the synthesized netlist and the SDC as written.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+$(RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(RESULTS)
 	cp $< $@
 	rm -f $(RESULTS)/1_synth.odb
@@ -153,15 +178,14 @@ $(RESULTS)/3_place.odb $(PLACED_DEF):
 
 # Constraints and taps on the placed design, before routing
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The placed netlist against the RTL, scan held off. It depends on the place
 # target, so the RTL, the netlist and the placement are always of one build.
-EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
 equivalence: place
-	$(call write_reference,$(RTL_SOURCES),$(EQUIVALENCE_DIR))
+	$(call write_reference,$(FLOW_RTL),$(EQUIVALENCE_DIR))
 	$(call placed_netlist,$(RESULTS)/3_place.odb,$(EQUIVALENCE_DIR)/placed.v)
-	$(call prove_equal,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)/run)
+	$(call prove_equal,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR),$(FLOW_STAGES_DIR),$(EQUIVALENCE_DIR)/run)
 
 # Floorplan and scan targets on the placed design and the flow's settings
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

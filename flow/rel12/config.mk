@@ -1,0 +1,15 @@
+# ORFS settings of release 1.2 (FLOW_VARIANT=rel12): those of 1.0, and where
+# the recovery plan changes them (Plan, Timing closure)
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+export REL12_DIR = $(FLOW_DIR)/rel12
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/eco/synth/ackee_dir.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Clock tree: early taps for the macros, scan order on the leaves, and the
+# stage's own hold margin
+export POST_CTS_TCL = $(REL12_DIR)/cts_post.tcl
+export SRAM_CLOCK_OFFSET_PS = 25
+export SRAM_CLOCK_LEVELS = 2
+export SCAN_ORDER_UM_PER_PS = 4
+export CTS_HOLD_SLACK_MARGIN = 10

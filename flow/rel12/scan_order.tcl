@@ -1,0 +1,312 @@
+# Scan chains ordered on the built clock tree (release 1.2)
+#
+# The chains were stitched by location after the first global placement,
+# before any clock leaf existed, so consecutive flops often sit on leaves of
+# different insertion delay, and a link whose capture flop is clocked later
+# than its launch flop misses hold (Plan, Scan). Here each chain keeps its
+# flops, its domain and its ports; only the order within it changes:
+# - flops go leaf by leaf: the flops on one clock net follow each other, in a
+#   nearest-neighbour walk, so that a link inside a leaf sees only that
+#   leaf's small skew;
+# - the next leaf is the one nearest to the last flop, where a leaf clocked
+#   later than the current one costs SCAN_ORDER_UM_PER_PS um for each ps that
+#   it is later, so that links across leaves launch no earlier than they
+#   capture wherever a near leaf allows it;
+# - a synchronizer's first stage stays followed by its own second stage.
+# Sourced in the clock-tree stage, after the tree is built and the SDC is
+# read, before timing repair. Writes scan_chains.rpt anew.
+
+set block [ord::get_db_block]
+set um_per_ps $::env(SCAN_ORDER_UM_PER_PS)
+set units_per_um [expr {double([$block getDbUnitsPerMicron])}]
+
+proc ::scan_order_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The SI pins, and the scan_out port buffer's input, reached from a net
+# through buffers
+proc ::scan_order_next {net out_buffer} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match SDFH* $cell] && $pin eq "SI") || $inst eq $out_buffer} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} $cell]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
+proc ::scan_order_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc ::scan_order_arrival {inst} {
+  set value [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+  if {$value eq "" || $value eq "INF"} {
+    error "scan_order: no clock arrival at [$inst getName]/CLK"
+  }
+  return $value
+}
+
+# Port buffers: the cell behind scan_in[k] and the one ahead of scan_out[k]
+proc ::scan_order_port_buffer {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan_order: no net on $name"
+  }
+  set net [$bterm getNet]
+  set found {}
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^BUF} $cell] && ([$iterm isInputSignal] == [string match scan_in* $name])} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan_order: $name has [llength $found] port buffers"
+  }
+  return [lindex $found 0]
+}
+
+# Chains as stitched: scan_in[k] through its port buffer to the first SI,
+# then each QN to the next SI, to scan_out[k]'s port buffer.
+proc ::scan_order_chain {block index} {
+  set in_buffer [scan_order_port_buffer $block "scan_in\[$index\]"]
+  set out_buffer [scan_order_port_buffer $block "scan_out\[$index\]"]
+  set head [[$in_buffer findITerm Y] getNet]
+  set net $head
+  set order {}
+  while {1} {
+    set next [scan_order_next $net $out_buffer]
+    if {[llength $next] != 1} {
+      error "scan_order: chain $index branches or stops after [llength $order] flops"
+    }
+    set next [lindex $next 0]
+    if {[string match {*dbBTerm*} $next]} {
+      error "scan_order: chain $index reaches a port without its buffer"
+    }
+    set inst [$next getInst]
+    if {$inst eq $out_buffer} {
+      break
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      error "scan_order: chain $index reaches [$inst getName]"
+    }
+    lappend order $inst
+    if {[llength $order] > 100000} {
+      error "scan_order: chain $index loops"
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  return [list $head $order $in_buffer $out_buffer]
+}
+
+# Units: a synchronizer's first stage with the flop that follows it in the
+# stitched chain (scan_stitch.tcl put its second stage there), else one flop.
+proc ::scan_order_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {rst_n rst_reg_n}} { return 1 }
+    }
+    set driver [scan_order_driver $net]
+    if {$driver eq ""} { return 0 }
+    set owner [$driver getInst]
+    set cell [[$owner getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $cell]} {
+      set net [[$owner findITerm A] getNet]
+      continue
+    }
+    if {![string match SDFH* $cell]} { return 0 }
+    return [expr {[get_property [get_pins "[$owner getName]/CLK"] clocks] ne
+                  [get_property [get_pins "[$inst getName]/CLK"] clocks]}]
+  }
+  return 0
+}
+
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    set chain_count [expr {max($chain_count, $index + 1)}]
+  }
+}
+
+set report [open [file join $::env(REPORTS_DIR) scan_chains.rpt] w]
+puts $report "chain domain flops first last"
+set total_before 0.0
+set total_after 0.0
+set removed 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [scan_order_chain $block $index] head order scan_in_buffer out_buffer
+  set units {}
+  for {set k 0} {$k < [llength $order]} {incr k} {
+    set inst [lindex $order $k]
+    if {[scan_order_first_stage $inst]} {
+      if {$k + 1 >= [llength $order]} {
+        error "scan_order: chain $index ends on the first stage [$inst getName]"
+      }
+      lappend units [list $inst [lindex $order [incr k]]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+
+  # Leaves: the clock net of each unit's first flop
+  set leaves {}
+  foreach unit $units {
+    set first [lindex $unit 0]
+    set leaf [[[$first findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $unit
+  }
+  set leaf_arrival {}
+  set leaf_centre {}
+  dict for {leaf members} $leaves {
+    set sum 0.0; set sx 0.0; set sy 0.0
+    foreach unit $members {
+      set sum [expr {$sum + [scan_order_arrival [lindex $unit 0]]}]
+      lassign [scan_order_centre [lindex $unit 0]] x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    set n [llength $members]
+    dict set leaf_arrival $leaf [expr {$sum / $n}]
+    dict set leaf_centre $leaf [list [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+
+  # Walk: from the port buffer, the next leaf by distance and lateness
+  lassign [scan_order_centre $scan_in_buffer] px py
+  set current_arrival ""
+  set remaining [dict keys $leaves]
+  set new_order {}
+  while {[llength $remaining]} {
+    set best ""
+    set best_cost 0
+    foreach leaf $remaining {
+      lassign [dict get $leaf_centre $leaf] x y
+      set cost [expr {(abs($x - $px) + abs($y - $py)) / $units_per_um}]
+      if {$current_arrival ne ""} {
+        set later [expr {[dict get $leaf_arrival $leaf] - $current_arrival}]
+        if {$later > 0} {
+          set cost [expr {$cost + $um_per_ps * $later}]
+        }
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $leaf
+        set best_cost $cost
+      }
+    }
+    set remaining [lsearch -all -inline -not -exact $remaining $best]
+    set current_arrival [dict get $leaf_arrival $best]
+    # Inside the leaf: nearest unit next
+    set members [dict get $leaves $best]
+    while {[llength $members]} {
+      set pick 0
+      set pick_distance -1
+      for {set k 0} {$k < [llength $members]} {incr k} {
+        lassign [scan_order_centre [lindex $members $k 0]] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$pick_distance < 0 || $distance < $pick_distance} {
+          set pick $k
+          set pick_distance $distance
+        }
+      }
+      set unit [lindex $members $pick]
+      set members [lreplace $members $pick $pick]
+      lappend new_order {*}$unit
+      lassign [scan_order_centre [lindex $unit end]] px py
+    }
+  }
+  if {[llength $new_order] != [llength $order]} {
+    error "scan_order: chain $index lost flops"
+  }
+
+  # Stitch length before and after, centre to centre
+  foreach {list var} [list $order total_before $new_order total_after] {
+    set previous ""
+    foreach inst $list {
+      lassign [scan_order_centre $inst] x y
+      if {$previous ne ""} {
+        lassign $previous qx qy
+        set $var [expr {[set $var] + (abs($x - $qx) + abs($y - $qy)) / $units_per_um}]
+      }
+      set previous [list $x $y]
+    }
+  }
+
+  # Restitch: every SI of the chain and the scan_out buffer's input
+  set out_input [$out_buffer findITerm A]
+  set old_nets {}
+  foreach inst $new_order {
+    set si [$inst findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+  lappend old_nets [$out_input getNet]
+  $out_input disconnect
+  set previous $head
+  foreach inst $new_order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+  $out_input connect $previous
+
+  # Buffers that drove only scan inputs now drive nothing
+  set pending $old_nets
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [$block findNet [$net getName]] eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    set driver [scan_order_driver $net]
+    if {$driver eq ""} continue
+    set owner [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$owner getMaster] getName]]} continue
+    set input_net [[$owner findITerm A] getNet]
+    odb::dbInst_destroy $owner
+    odb::dbNet_destroy $net
+    incr removed
+    lappend pending $input_net
+  }
+
+  set domain [expr {$index < 16 ? "clk" : "clk_reg"}]
+  puts $report "$index $domain [llength $new_order] [[lindex $new_order 0] getName] [[lindex $new_order end] getName]"
+}
+close $report
+puts [format "scan_order: %d chains ordered on the clock leaves; stitch length %.0f um before, %.0f um after; %d buffers that drove only scan inputs removed" \
+  $chain_count $total_before $total_after $removed]
