@@ -81,7 +81,7 @@ STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_
   3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_4_eco 6_1_fill
 
 .PHONY: cts grt route eco final synth floorplan place early equivalence check-floorplan check-floorplan-selftest \
-  flow-inputs stale-stages
+  check-floorplan-chains-selftest flow-inputs stale-stages
 
 synth: $(SYNTH_NETLIST)
 
@@ -212,3 +212,32 @@ check-floorplan-selftest:
 	  (echo "check_floorplan stopped without a verdict on the bad placement"; exit 1)
 	@echo "check_floorplan rejected the bad placement, as it must:"
 	@grep FAIL $(FLOW_BUILD)/check_floorplan_bad.txt
+
+# With a chain table (--chains) the check must fail on one that differs from
+# release 1.0's placed chains in one chain's last flop, by that check alone,
+# and on the bad placement, whose core chains hold 0 to 2 flops, by the balance.
+CHAINS_BAD_DEF ?= $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base/3_place.def
+CHAINS_BAD_TABLE := tests/cases/check_floorplan_chains_bad.txt
+
+check-floorplan-chains-selftest: $(CHAINS_BAD_DEF)
+	@mkdir -p $(FLOW_BUILD)
+	@rm -f $(FLOW_BUILD)/check_floorplan_chains_bad.txt $(FLOW_BUILD)/check_floorplan_balance_bad.txt
+	@python3 scripts/check_floorplan --def $(CHAINS_BAD_DEF) --config flow/config.mk \
+	  --limits signoff/$(DESIGN_NAME).limits.toml $(CHECK_LEFS) --chains $(CHAINS_BAD_TABLE) \
+	  --report $(FLOW_BUILD)/check_floorplan_chains_bad.txt > /dev/null; status=$$?; \
+	if [ $$status -ne 1 ] || [ "$$(tail -1 $(FLOW_BUILD)/check_floorplan_chains_bad.txt 2>/dev/null)" != "check_floorplan: FAIL (1 checks)" ] \
+	    || ! grep -q '^FAIL scan chain table: ' $(FLOW_BUILD)/check_floorplan_chains_bad.txt; then \
+	  cat $(FLOW_BUILD)/check_floorplan_chains_bad.txt 2>/dev/null; \
+	  echo "check_floorplan did not reject the bad chain table by that check alone (exit $$status)"; exit 1; \
+	fi; \
+	echo "check_floorplan rejected the bad chain table, as it must:"; grep FAIL $(FLOW_BUILD)/check_floorplan_chains_bad.txt
+	@python3 scripts/check_floorplan --def tests/cases/check_floorplan_bad.def --config tests/cases/check_floorplan_bad.mk \
+	  --limits signoff/$(DESIGN_NAME).limits.toml $(CHECK_LEFS) --chains $(CHAINS_BAD_TABLE) \
+	  --report $(FLOW_BUILD)/check_floorplan_balance_bad.txt > /dev/null; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^check_floorplan: FAIL' $(FLOW_BUILD)/check_floorplan_balance_bad.txt 2>/dev/null \
+	    || ! grep -q '^FAIL core chain balance: ' $(FLOW_BUILD)/check_floorplan_balance_bad.txt; then \
+	  cat $(FLOW_BUILD)/check_floorplan_balance_bad.txt 2>/dev/null; \
+	  echo "check_floorplan did not reject the unbalanced chains (exit $$status)"; exit 1; \
+	fi; \
+	echo "check_floorplan rejected the unbalanced chains, as it must:"; \
+	grep -E '^FAIL core chain balance|^check_floorplan' $(FLOW_BUILD)/check_floorplan_balance_bad.txt
