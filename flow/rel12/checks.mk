@@ -43,6 +43,9 @@ rel12-clock-spef: $(call rel12_spef,$(REL12_CLOCK_SPEF_DIR))
 # DIR/report_clocks_rel12.txt gathers the reports and ends with the overall
 # verdict. The shell variable status is then 1 when a bar is missed and 2 when
 # a report has no verdict.
+# The shared check counts the SRAM and register file clock pins among its
+# registers, because STA does not see their cells as macros. Its skew bar
+# therefore spans the early macro clocks of 1.2 as well.
 rel12_clocks = rm -rf $(4); mkdir -p $(4); summary=$(4)/report_clocks_rel12.txt; status=0; \
   $(MAKE) --no-print-directory check-clocks FLOW_VARIANT=rel12 FLOW_THREADS=$(REL12_CHECK_THREADS) \
     CHECKS_DIR=$(4) CLOCK_DB=$(1) CLOCK_SDC=$(2) CLOCK_SPEF=$(3)/$(DESIGN_NAME)_SS.spef > /dev/null 2>&1; \
