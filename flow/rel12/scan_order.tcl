@@ -164,6 +164,7 @@ puts $report "chain domain flops first last"
 set total_before 0.0
 set total_after 0.0
 set removed 0
+set added_port_buffers 0
 for {set index 0} {$index < $chain_count} {incr index} {
   lassign [scan_order_chain $block $index] head order scan_in_buffer out_buffer
   set units {}
@@ -268,8 +269,30 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend old_nets [$si getNet]
     $si disconnect
   }
-  lappend old_nets [$out_input getNet]
-  $out_input disconnect
+  # The stitcher's port buffer at scan_out took every load of the last flop's
+  # output, functional ones too. Where it has such loads it stays as it is,
+  # and the port gets a buffer of its own from the new last flop.
+  set out_net [[$out_buffer findITerm Y] getNet]
+  set functional 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { incr functional }
+  }
+  if {$functional} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    $port disconnect
+    set port_net [odb::dbNet_create $block "scan_out_${index}_ordered"]
+    $port connect $port_net
+    set new_buffer [odb::dbInst_create $block [$out_buffer getMaster] "scan_out_${index}_ordered_buffer"]
+    set location [$out_buffer getLocation]
+    $new_buffer setLocation [lindex $location 0] [lindex $location 1]
+    $new_buffer setPlacementStatus PLACED
+    [$new_buffer findITerm Y] connect $port_net
+    set out_input [$new_buffer findITerm A]
+    incr added_port_buffers
+  } else {
+    lappend old_nets [$out_input getNet]
+    $out_input disconnect
+  }
   set previous $head
   foreach inst $new_order {
     [$inst findITerm SI] connect $previous
@@ -308,5 +331,5 @@ for {set index 0} {$index < $chain_count} {incr index} {
   puts $report "$index $domain [llength $new_order] [[lindex $new_order 0] getName] [[lindex $new_order end] getName]"
 }
 close $report
-puts [format "scan_order: %d chains ordered on the clock leaves; stitch length %.0f um before, %.0f um after; %d buffers that drove only scan inputs removed" \
-  $chain_count $total_before $total_after $removed]
+puts [format "scan_order: %d chains ordered on the clock leaves; stitch length %.0f um before, %.0f um after; %d buffers that drove only scan inputs removed, %d port buffers added" \
+  $chain_count $total_before $total_after $removed $added_port_buffers]
