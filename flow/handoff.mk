@@ -100,3 +100,72 @@ handoff-update:
 	@test -f $(HANDOFF_DIR)/manifest.txt || (echo "handoff-update: run make handoff first"; exit 1)
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(COMMITTED_VIEWS)/
+
+# Port timing through the timing models against flat timing, one session a
+# corner and mode for each, in build/model_check
+# make model-check            the layout and views of release 1.0, after make handoff
+# make model-check-selftest   the same with the SS model given as the FF one, which must fail
+# The layout is the one that the views were written from unless given, for example
+# make model-check MODEL_CHECK_DB=eco.odb MODEL_CHECK_VIEWS=build/handoff-eco1
+MODEL_CHECK_DB ?= $(HANDOFF_DB)
+MODEL_CHECK_VIEWS ?= $(HANDOFF_DIR)
+MODEL_CHECK_DIR ?= build/model_check
+MODEL_CHECK_CORNERS ?= SS TT FF
+MODEL_CHECK_MODES := func shift
+MODEL_CHECK_THREADS ?= 4
+
+.PHONY: model-check model-check-selftest
+
+# A corner's model is its view unless MODEL_CHECK_LIB_<corner> names another.
+model_check_lib = $(or $(MODEL_CHECK_LIB_$(1)),$(MODEL_CHECK_VIEWS)/lib/$(DESIGN_NAME)_$(1).lib)
+model_check_spef = $(MODEL_CHECK_VIEWS)/spef/$(DESIGN_NAME)_$(1).spef
+
+# $(call model_session,NAME,VARIABLES): one session; a failed one leaves no
+# figures, which the table then reports.
+model_session = $(2) $(ORFS) NUM_CORES=$(MODEL_CHECK_THREADS) run \
+  RUN_SCRIPT=$(abspath flow/model_check.tcl) RUN_LOG_NAME_STEM=model_check_$(1) \
+  > $(MODEL_CHECK_DIR)/$(1).log 2>&1 || echo "model_check: session $(1) failed, see $(MODEL_CHECK_DIR)/$(1).log"
+
+# $(call model_corner,CORNER): flat, then the model with the flat session's
+# clock arrivals, in each mode
+model_corner = python3 scripts/model_check --design $(DESIGN_NAME) wrapper --liberty $(call model_check_lib,$(1)) \
+  --out $(MODEL_CHECK_DIR)/wrapper_$(1).v; \
+  for mode in $(MODEL_CHECK_MODES); do \
+    figures=$(abspath $(MODEL_CHECK_DIR))/flat_$${mode}_$(1).txt; \
+    $(call model_session,flat_$${mode}_$(1),MODEL_CHECK_VIEW=flat MODEL_CHECK_MODE=$$mode \
+      MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(abspath constraints)/$(DESIGN_NAME)_$$mode.sdc \
+      HANDOFF_DATABASE=$(abspath $(MODEL_CHECK_DB)) MODEL_CHECK_SPEF=$(abspath $(call model_check_spef,$(1))) \
+      MODEL_CHECK_FIGURES=$$figures); \
+    $(call model_session,model_$${mode}_$(1),MODEL_CHECK_VIEW=model MODEL_CHECK_MODE=$$mode \
+      MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(abspath constraints)/$(DESIGN_NAME)_$$mode.sdc \
+      MODEL_CHECK_LIB=$(abspath $(call model_check_lib,$(1))) \
+      MODEL_CHECK_WRAPPER=$(abspath $(MODEL_CHECK_DIR))/wrapper_$(1).v MODEL_CHECK_FLAT=$$figures \
+      MODEL_CHECK_FIGURES=$(abspath $(MODEL_CHECK_DIR))/model_$${mode}_$(1).txt); \
+  done
+
+# $(call model_check,REPORT): every session, then the table, whose exit code
+# (1 on a FAIL, 2 when it cannot run) is the recipe's
+model_check = rm -rf $(MODEL_CHECK_DIR); mkdir -p $(MODEL_CHECK_DIR); \
+  for input in $(MODEL_CHECK_DB) $(foreach corner,$(MODEL_CHECK_CORNERS),\
+      $(call model_check_lib,$(corner)) $(call model_check_spef,$(corner))); do \
+    test -f $$input || { echo "model_check: cannot run: no $$input"; echo "model_check: FAIL"; exit 2; }; \
+  done; \
+  $(foreach corner,$(MODEL_CHECK_CORNERS),$(call model_corner,$(corner));) \
+  python3 scripts/model_check --design $(DESIGN_NAME) table --dir $(MODEL_CHECK_DIR) \
+    --corners $(MODEL_CHECK_CORNERS) --modes $(MODEL_CHECK_MODES) > $(1); status=$$?; cat $(1)
+
+model-check:
+	@$(call model_check,$(MODEL_CHECK_DIR)/model_check.txt); exit $$status
+
+# An FF model that carries the SS clock-to-output hides hold misses at the
+# top, so the table must fail it on the FF rows.
+model-check-selftest: MODEL_CHECK_DIR = build/model_check_bad
+model-check-selftest: MODEL_CHECK_CORNERS = FF
+model-check-selftest: MODEL_CHECK_LIB_FF = $(MODEL_CHECK_VIEWS)/lib/$(DESIGN_NAME)_SS.lib
+model-check-selftest:
+	@$(call model_check,$(MODEL_CHECK_DIR)/model_check.txt); \
+	if [ $$status -ne 1 ] || [ "$$(tail -1 $(MODEL_CHECK_DIR)/model_check.txt)" != "model_check: FAIL" ] \
+	    || ! grep -q "^FAIL FF .* earliest output arrival" $(MODEL_CHECK_DIR)/model_check.txt; then \
+	  echo "model_check did not reject the SS model given as the FF one (exit $$status)"; exit 1; \
+	fi; \
+	echo "model_check rejected the SS model given as the FF one, as it must"
