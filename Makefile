@@ -81,7 +81,7 @@ ECO_HANDOFF := HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_RESULTS)/
   HANDOFF_DIR=build/handoff-eco1 COMMITTED_VIEWS=views/$(ECO_NAME)
 
 .PHONY: eco-signoff eco-picture eco-handoff-views eco-handoff-update eco-timing-excerpt eco-sensor-reports \
-  eco-record-sensor-reports
+  eco-record-sensor-reports eco-model-check
 
 eco-signoff: eco-layout eco-synth
 	@failed=""; \
@@ -104,6 +104,9 @@ eco-handoff-views:
 
 eco-handoff-update:
 	@$(MAKE) --no-print-directory handoff-update $(ECO_HANDOFF)
+
+eco-model-check:
+	@$(MAKE) --no-print-directory model-check $(ECO_HANDOFF) MODEL_CHECK_DIR=build/model_check-eco1
 
 eco-timing-excerpt:
 	@mkdir -p build/reports-eco1
