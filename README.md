@@ -176,6 +176,17 @@ the timing models are also committed in `views/ackee_dir/` and
 `views/ackee_dir-eco1/`, and `make handoff-update` and `make
 eco-handoff-update` copy new ones there.
 
+`make model-check` (and `make eco-model-check` for the ECO) times the layout
+at every port group flat and through the timing model of each corner, which
+sits in a wrapper netlist with ideal clocks at the clock arrival that the
+budgets count from. It compares input setup slack and the latest output
+arrival at SS, and input hold slack and the earliest output arrival at TT and
+FF, and fails where a model reads more than 10 ps better than flat timing.
+The scan ports are timed in shift mode, except their hold at the inputs,
+which the functional views don't carry. The table is written to
+`build/model_check/model_check.txt` (37 s on 4 threads for the ECO's views).
+`make model-check-selftest` must fail the SS model given as the FF one.
+
 `make signoff` builds the layout from the RTL to GDS (about 2 minutes on 8
 threads, the post-route ECO stage included) and the hand-off views, runs the
 whole sign-off (about 27 minutes), which compares the committed views with the
