@@ -145,11 +145,11 @@ model_corner = python3 scripts/model_check --design $(DESIGN_NAME) wrapper --lib
 
 # $(call model_check,REPORT): every session, then the table, whose exit code
 # (1 on a FAIL, 2 when it cannot run) is the recipe's
-model_check = rm -rf $(MODEL_CHECK_DIR); mkdir -p $(MODEL_CHECK_DIR); \
-  for input in $(MODEL_CHECK_DB) $(foreach corner,$(MODEL_CHECK_CORNERS),\
+model_check = for input in $(MODEL_CHECK_DB) $(foreach corner,$(MODEL_CHECK_CORNERS),\
       $(call model_check_lib,$(corner)) $(call model_check_spef,$(corner))); do \
     test -f $$input || { echo "model_check: cannot run: no $$input"; echo "model_check: FAIL"; exit 2; }; \
   done; \
+  rm -rf $(MODEL_CHECK_DIR); mkdir -p $(MODEL_CHECK_DIR); \
   $(foreach corner,$(MODEL_CHECK_CORNERS),$(call model_corner,$(corner));) \
   python3 scripts/model_check --design $(DESIGN_NAME) table --dir $(MODEL_CHECK_DIR) \
     --corners $(MODEL_CHECK_CORNERS) --modes $(MODEL_CHECK_MODES) > $(1); status=$$?; cat $(1)
