@@ -7,6 +7,9 @@ EQCHECK ?= eqcheck
 
 # Place and route
 PNR_EXE := $(LAYPNR)
+# Hold repair that pads only the ends under its margin: without it the
+# router's repair keeps some slack in hand at ends that already meet it
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
 
 # Synthesis libraries
 # SS Liberty of the three flavours, then the sensor and the SRAMs, whose ns
