@@ -275,3 +275,81 @@ changed the text are below.
      - The first copy may be stale, the second arrives within 11 cycles, and
        every time in the section is stated for 1.0 GHz and 100 MHz.
      - ``test=err_clear``
+
+Review of the layout of release 1.2
+-----------------------------------
+
+The recovery plan (Plan, Layout of release 1.2) was reviewed before the first
+whole sign-off run of 1.2 by a reviewer who had only the requirements and the
+plan, and the kit's Liberty and LEF files to recompute figures. Three findings
+were serious. The fixes below are in the plan and the 1.2 flow variant, and
+the run record of the recovery gives the figures of the covering runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - The plan's own figures did not add up: a flop that launches 20 ps
+       after its clock misses the SRAMs' 50 ps of hold plus 8 ps of
+       uncertainty by 38 ps, not 20 ps, so a 25 ps advance still leaves an
+       SDFHx4 SLVT launch (28 ps clock to output at FF) short, and more so
+       where the launching leaf is early against the mean.
+     - serious
+     - The figures are corrected, and the plan counts on the advance only
+       for most pins: the clock-tree stage reports the hold slack of every
+       macro input before repair, and the pins still short get repair cells
+       on their own branch. A larger advance would need taps higher up the
+       tree, whose wires load the tree more than they gain.
+     - 1.2 trials, clock-tree stage log (hold classes)
+   * - DR-30
+     - Freeing the delay cells in the list of barred cells also lets the
+       port buffering, the setup repair and the sizing pick them. The first
+       1.2 trial had 238 input and 395 output port buffers as delay cells,
+       which changes the ports' timing and the hand-off views.
+     - serious
+     - The delay cells stay barred in every stage, and only the hold repair
+       calls lift the bar, at the clock-tree stage and at global route (whose
+       repair the variant makes in a hook of its own, in the flow's order).
+     - 1.2 trials 3 and later: no delay cell outside hold repair
+   * - DR-31
+     - A global-route margin of 5 ps plus one measured loss still leaves the
+       endpoints whose own loss is larger under the ECO stage's target, and
+       that stage then pads them and keeps more in hand, at the cost of setup.
+     - serious
+     - The global-route margin is set from the worst loss seen from global
+       route to the routed stage on a 1.2 trial, and every hold repair pads
+       only the ends under its margin, so the ECO stage mends only what is
+       still short.
+     - 1.2 trial 3 (ECO stage 214 cells) and trial 4
+   * - DR-32
+     - The scan enable's early budget, given with a reference pin while its
+       late budget had none, was timed from the clock's edge at the port, so
+       the repair spent over 2,100 cells on scan-enable pins in trial 2.
+     - minor
+     - Both budgets count from the mean arrival, as for every other port.
+     - 1.2 trial 3: one scan-enable pin under the margin before repair
+   * - DR-33
+     - A weight of 4 um per ps lets the chain walk step to a leaf 15 ps
+       later for 60 um, which an SLVT launch does not survive at FF.
+     - minor
+     - The weight is 8 um per ps; the links that are still short get repair
+       cells, counted in the 4,000.
+     - 1.2 trial 3 and later, hold classes
+   * - DR-34
+     - The tap rule named every macro clock pin, the sensor's included.
+     - minor
+     - Only the 24 clock pins of the SRAMs and register files move.
+     - clock-tree stage log
+   * - DR-35
+     - The hand-off Liberty's minimum clock-tree path becomes an SRAM tap,
+       not the mean that the top balances to.
+     - minor
+     - The integration notes name the figure to balance to (the mean at the
+       registers) and say what the views' clock-tree arcs hold.
+     - integration notes, model check

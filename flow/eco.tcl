@@ -116,7 +116,8 @@ while {[llength $missed] > 0 && $rounds < $::env(ECO_MAX_ROUNDS)} {
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
+    {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}] -verbose
 
   # Legalization
   # Instances that the repair left as they were are locked, so that only

@@ -41,13 +41,15 @@ FLOW_RTL := $(RTL_SOURCES)
 FLOW_STAGES_DIR := $(SYNTH_DIR)/stages
 FLOW_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+# Extra options of every hold repair call that reads HOLD_REPAIR_ARGS
+FLOW_HOLD_REPAIR_ARGS :=
 -include flow/$(FLOW_VARIANT)/variant.mk
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   MAKE_TRACKS=$(abspath flow/make_tracks.tcl) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_REPAIR_ARGS="$(FLOW_HOLD_REPAIR_ARGS)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Stage inputs that ORFS does not track: a change removes that stage's

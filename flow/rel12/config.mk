@@ -11,5 +11,15 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export POST_CTS_TCL = $(REL12_DIR)/cts_post.tcl
 export SRAM_CLOCK_OFFSET_PS = 25
 export SRAM_CLOCK_LEVELS = 2
-export SCAN_ORDER_UM_PER_PS = 4
+export SCAN_ORDER_UM_PER_PS = 8
 export CTS_HOLD_SLACK_MARGIN = 10
+
+# Global route: the flow's repair is made in a hook of its own, with hold in
+# a call of its own (Plan, Timing closure)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(REL12_DIR)/grt_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Hold repair alone may use the kit's delay cells, barred with every *xp*
+# cell otherwise: they give the most delay for their area.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

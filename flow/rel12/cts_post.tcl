@@ -5,8 +5,8 @@
 # clock arrival, as every other port's does; the SRAMs' and register files'
 # clock pins move to earlier taps of the tree (sram_clock.tcl); the chains
 # are ordered on the clock leaves (scan_order.tcl); setup and hold are
-# repaired with the stage's own hold margin, and the delay cells are allowed
-# (DONT_USE_CELLS of the variant).
+# repaired in calls of their own, and only hold repair may use the delay
+# cells.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
@@ -16,12 +16,12 @@ source $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 # The enable switches between shift and capture with the clock stopped, so a
 # budget of one core period from the clock is ample and keeps its buffer tree
-# timed. Its earliest change is counted from the mean clock arrival, as for
-# the scan ports below: 1.0 counted it from the clock's edge at the port, a
-# full insertion delay before any register, which the hold repair paid for
-# with a chain of buffers on the enable's tree.
-set_input_delay -clock clk -max 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# timed. Both its budgets count from the mean clock arrival, as every other
+# port's do. 1.0 counted them from the clock's edge at the port, a full
+# insertion delay before any register, which hold repair paid for on the
+# enable's tree; a reference pin on the early budget alone is not taken
+# while the late one has none.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Scan ports
@@ -51,14 +51,16 @@ source $::env(REL12_DIR)/sram_clock.tcl
 source $::env(REL12_DIR)/scan_order.tcl
 source $::env(REL12_DIR)/hold_classes.tcl
 estimate_parasitics -placement
-hold_classes "before repair"
+hold_classes "clock tree, before repair" $::env(CTS_HOLD_SLACK_MARGIN)
 
 estimate_parasitics -placement
-repair_timing -setup_margin 0 -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+unset_dont_use $::env(HOLD_REPAIR_CELLS)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-hold_classes "after repair"
+hold_classes "clock tree, after repair" $::env(CTS_HOLD_SLACK_MARGIN)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

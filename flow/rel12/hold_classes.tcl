@@ -1,8 +1,7 @@
 # Hold slack at the inputs of sequential cells, by class, for the stage logs
-# (release 1.2). A class counts its pins with hold slack under the stage's
-# margin and the worst slack, over the loaded corners.
-proc ::hold_classes {label} {
-  set margin $::env(CTS_HOLD_SLACK_MARGIN)
+# (release 1.2). A class counts its pins with hold slack under 0, 5 and the
+# stage's margin, and the worst slack, over the loaded corners.
+proc ::hold_classes {label margin} {
   set classes {}
   foreach inst [[ord::get_db_block] getInsts] {
     set cell [[$inst getMaster] getName]
@@ -26,15 +25,20 @@ proc ::hold_classes {label} {
   foreach class [lsort [dict keys $classes]] {
     set count 0
     set short 0
+    set negative 0
+    set under_five 0
     set worst ""
     foreach name [dict get $classes $class] {
       set slack [get_property [get_pins $name] slack_min]
       if {$slack eq "" || $slack eq "INF"} continue
       incr count
       if {$slack < $margin} { incr short }
+      if {$slack < 5} { incr under_five }
+      if {$slack < 0} { incr negative }
       if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
-    puts [format "hold_classes (%s): %-14s %6d pins, %6d under %s ps, worst %s ps" \
-      $label $class $count $short $margin [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
+    puts [format "hold_classes (%s): %-14s %6d pins, under 0/5/%s ps: %5d %5d %5d, worst %s ps" \
+      $label $class $count $margin $negative $under_five $short \
+      [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
   }
 }
