@@ -69,6 +69,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The timer does not mark these cells as macros, so the registers are told
+# from them by the database's block masters.
+set macro_pin_names {}
+dict for {group pins} $macro_pins {
+  foreach pin $pins {
+    dict set macro_pin_names [get_full_name $pin] 1
+  }
+}
+
 # Late arrival of a clock's rising edge at a pin, in ps, or nothing
 proc arrival {clock pin} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -104,7 +113,7 @@ foreach clock_name $clocks {
 
   set registers {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[dict exists $macro_pin_names [get_full_name $pin]]} continue
     set late [arrival $clock_name $pin]
     if {$late eq ""} {
       stop "no arrival of $clock_name at [get_full_name $pin]"
