@@ -6,7 +6,8 @@
 # make model      protocol models (outside CI)
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
-#                 and the own checks, for release 1.0 and then for its ECO
+#                 and the own checks, for release 1.0, its ECO (release 1.1)
+#                 and the new layout of release 1.2
 
 include flow/flow.mk
 include flow/checks.mk
@@ -15,6 +16,9 @@ include flow/handoff.mk
 include tools/sims.mk
 include tests/scan/scan.mk
 include eco/eco.mk
+include tools/hold_cells.mk
+include flow/rel12/checks.mk
+include flow/rel12/release.mk
 
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff
@@ -49,8 +53,9 @@ signoff: final
 	$(MAKE) --no-print-directory timing-excerpt || failed="$$failed timing-excerpt"; \
 	$(MAKE) --no-print-directory sensor-reports || failed="$$failed sensor-reports"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory rel12-signoff || failed="$$failed rel12"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, release 1.0 and ECO"
+	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, releases 1.0, 1.1 and 1.2"
 
 # Worst setup path at SS and hold path at FF of the sign-off run, and the ten
 # worst endpoints of each path group

@@ -347,3 +347,162 @@ registers the releases behind its replay choice (Holding and replay), and the
 flag that a head has a free entry is registered before it goes to the banks.
 The latencies are unchanged. Synthesis now gives 82,937 cells, 1.8% more than
 the frozen netlist, and the outline stays as derived above.
+
+Layout of release 1.2
+---------------------
+
+Release 1.2 is a new layout of the 1.1 function that integration can drop in
+place of 1.1: the same outline, ports, pins and pin order. The first closure
+spent 9,431 cells (787 um2, 5.3% of the cell area) on hold repair, and the
+worst setup path carried four of them. Release 1.2 gives that area and margin
+back. The 1.0 and 1.1 layouts are left as they are.
+
+We traced every hold cell of the 1.0 netlist through the logic to the
+sequential pins that it delays (``make hold-classes``). The table gives the
+classes, their cause and what removes it. The subsections below explain each
+change.
+
+.. list-table:: Hold cells of release 1.0 by class
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Where the cells sit
+     - Cells
+     - Cause
+     - Change in 1.2
+   * - only on scan links, from one flop's QN to the next flop's SI
+     - 3,835
+     - chains stitched by location before any clock leaf existed, so that
+       neighbours in a chain sit on leaves up to 30 ps apart
+     - chains ordered on the leaves once the tree exists (Scan)
+   * - on nets to SRAM write data that also reach flop D pins
+     - 3,091
+     - the SRAMs ask 50 ps of hold and were clocked with the registers, so
+       the repair padded the shared trunk
+     - SRAM clocks taken from earlier taps (Clocks)
+   * - only on nets to SRAM or register-file data and address pins
+     - 1,511
+     - the same 50 ps of hold
+     - the same
+   * - only on paths to flop D pins
+     - 426
+     - short paths between leaves of different insertion delay, and the
+       stage margins
+     - margins from measurement, delay cells, padding only where short
+       (Timing closure)
+   * - on scan enables, and the rest
+     - 568
+     - the enable's budget
+     - the enable's budgets from the mean arrival (Timing closure)
+
+Clocks
+~~~~~~
+
+The fakeram and fakeregfile models ask 50 ps of hold, and 50 ps of setup, at
+every input at every corner. With the 8 ps of hold uncertainty, data must
+arrive 58 ps after the macro's clock at the fast corner, while a flop's clock
+to output there is 28 ps (SDFHx4 SLVT) to 56 ps (SDFHx1 RVT) into one macro
+pin. A macro clocked with the registers therefore misses hold at most data
+and address pins, by up to 30 ps. The inputs have over 300 ps of setup slack
+at the slow corner (1.0 sign-off layout: 325 ps at the worst SRAM input, 494
+ps at the worst register-file input), while the read data has little (28 ps).
+An earlier macro clock costs nothing that is short and helps the read path.
+
+The tree builder gives each macro clock pin a leaf buffer of its own, right at
+the pin. After the tree is built, the input of that buffer is moved up the
+macro's branch of the register tree, one net at a time, to the lowest net from
+which the macro's clock comes 25 ps or more before the mean arrival at the
+registers at the fast corner, and at most two nets up. This applies to the
+24 clock pins of the 16 SRAMs (``clk``) and the 4 register files (``wclk`` and
+``rclk``), and not to the sensor. Higher nets span more of the die, and their
+wires to the macros load the tree more than they gain: in an experiment that
+went up to four nets, the registers' mean moved 48 ps later at the fast
+corner. The buffer stays
+where it is, so the only new wire belongs to the branch net. The advance
+does not clear every input for every launching flop, so the clock-tree stage
+reports the hold slack of every macro input before repair, and the inputs
+still short get repair cells on their own branch.
+
+The offset is intended, and the 1.2 clock check bars it at each corner with
+its own target and tolerance. The shared clock check of 1.0 is unchanged in
+its bars, and it leaves the macros out of its register figures.
+
+The mean insertion delay at the registers is what the top level balances to
+(Integration, Clocks). The 1.2 tree is held within 10 ps of 1.1's mean at each
+corner, and the largest offset of a port register from the mean is held to
+1.1's 16.3 ps. The hand-off views' clock-tree arcs give the earliest and the
+latest clock pin, the earliest now being a macro tap; the integration notes
+say which figure to balance to.
+
+Scan
+~~~~
+
+The 17 chains keep their flops, domains and ports: chains 0 to 15 hold the
+``clk`` flops in 16 bands of equal count, and chain 16 holds the ``clk_reg``
+flops. The 1.0 flow stitched them by location after the first global
+placement. Consecutive flops then often sit on different clock leaves, and a
+link whose capture flop is clocked later than its launch flop misses hold at
+the fast corner.
+
+In 1.2 the chains are ordered again once the tree exists, before the timing
+repair of the clock-tree stage. Each chain goes leaf by leaf, so the flops on
+one clock net follow each other in a nearest-neighbour walk, where the skew is
+a few ps. The next leaf is the one nearest to the last flop, and a leaf that
+is clocked later than the current one costs 8 um for each ps that it is later.
+A link across leaves therefore launches no earlier than it captures wherever a
+near leaf allows it, and the links that are still short get repair cells. A
+synchronizer's first stage stays followed by its own second stage, so no
+chain ends on one.
+
+The stitcher put the port buffer of each ``scan_out`` right after the last
+flop's output, so that buffer also drives the flop's functional loads. When
+the order changes, that buffer stays with its flop and its functional loads,
+and the port gets a buffer of its own from the new last flop. The core chains
+stay balanced within one flop. The integration notes give the new chain
+table, which the floorplan check holds the final layout to; the placed design
+still has the stitched order, so CI checks the chains' flops, domains and
+balance there.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Hold repair picks the buffer with the most delay for its area. The kit's list
+of barred cells holds every ``*xp*`` cell, the delay cells ``HB1xp67`` to
+``HB4xp67`` among them. At the fast corner ``HB4xp67`` (RVT) gives about 38 ps
+for 0.102 um2 and ``BUFx2`` about 13 ps for 0.073 um2. The delay cells stay
+barred in every stage, because the port buffering, the setup repair and the
+sizing would pick them as well, and only the hold repair calls of the
+clock-tree stage and of global route lift the bar. The flow's own repair at
+global route is therefore made in a hook of the variant, in the flow's order,
+with hold in a call of its own.
+
+Every hold repair of the variant pads only the ends under its margin. By
+default the repair also keeps some slack in hand at ends that already meet
+it, which on the third trial added 787 cells at global route for 16 ends
+that were short.
+
+The scan enable is left free in the layout flow, so that the shift paths get
+hold repair, and sign-off holds it by case analysis. Its budgets count from
+the mean clock arrival, as every other port's do. With only the early budget
+given that way, the repair counted it from the clock's edge at the port, a
+full insertion delay before any register, and spent over 2,100 cells on
+scan-enable pins in the second trial.
+
+The margins of the repair stages come from the 1.2 trials (the hold recovery
+run record). A stage's margin covers what the next stage's timing finds
+short. The clock-tree stage keeps 10 ps on placement estimates, and global
+route, on its own estimates, then found 18 sequential ends under 7 ps on the
+third trial. The
+global-route margin is also 10 ps: on the third trial, with 7 ps there, the
+routed layout read 1.7 ps at the worst end, a loss of 5.3 ps, so the margin is
+the ECO stage's target of 5 ps plus that loss. The ECO stage, on extracted
+wires, keeps its 5 ps target, which the correlation record ties to sign-off
+(the stage read hold up to 3.6 ps better). It also times shift mode, which
+the earlier stages do not, and it pads only the ends that are still short.
+
+With the SRAM inputs mostly clear of hold before repair, the nets to SRAM
+write data that also feed flop D pins get no cells (1.0 had 3,091 there, the
+second trial none). Flops that talk within a
+bank sit on leaves of matched insertion where the tree builder clusters them
+together, and 1.2 adds no constraint for it beyond the tree builder's skew
+limit of 40 ps.

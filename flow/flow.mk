@@ -166,7 +166,9 @@ $(RESULTS)/5_4_eco.odb: $(ECO_INPUTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
 	  (tail -30 $(LOGS)/5_4_eco.log; exit 1)
 
-$(ECO_INPUTS):
+# The guards for files that other targets write are pattern rules, so that an
+# explicit rule for the same file (the ECO's) takes over without a warning.
+$(RESULTS)/5_3_fillcell%odb $(RESULTS)/5_1_grt%sdc:
 	@echo "$@ is missing: run the route target first"; exit 1
 
 # Timing at both corners and congestion of the placed design
@@ -175,7 +177,7 @@ $(REPORTS)/placed_summary.rpt: $(RESULTS)/3_place.odb flow/report_placed.tcl
 	@cat $@
 	@grep -h -E 'GRT-9010|GRT-9012' $(LOGS)/3_6_placed_report.log | tail -2
 
-$(RESULTS)/3_place.odb $(PLACED_DEF):
+$(RESULTS)/3_place%odb $(RESULTS)/3_place%def:
 	@echo "$@ is missing: run the place target first"; exit 1
 
 # Constraints and taps on the placed design, before routing
@@ -195,10 +197,13 @@ CHECK_LEFS := $(addprefix --lef ,$(KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_32x46.lef views/thermal_sensor.lef)
 
+# CHECK_FLOORPLAN_OPTIONS may add a chain table (--chains FILE).
+CHECK_FLOORPLAN_OPTIONS ?=
 check-floorplan: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)
 	python3 scripts/check_floorplan --def $(PLACED_DEF) --config flow/config.mk \
-	  --limits signoff/$(DESIGN_NAME).limits.toml $(CHECK_LEFS) --report $(FLOW_BUILD)/check_floorplan.txt
+	  --limits signoff/$(DESIGN_NAME).limits.toml $(CHECK_LEFS) $(CHECK_FLOORPLAN_OPTIONS) \
+	  --report $(FLOW_BUILD)/check_floorplan.txt
 
 # The check must fail on a deliberately bad placement, with its own verdict
 # (a crash leaves no report and fails this target too).

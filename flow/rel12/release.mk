@@ -18,7 +18,7 @@ REL12_HANDOFF := HANDOFF_DB=$(REL12_RESULTS)/6_final.odb HANDOFF_DEF=$(REL12_RES
   HANDOFF_DIR=build/handoff-rel12 COMMITTED_VIEWS=views/$(REL12_NAME)
 
 .PHONY: rel12-layout rel12-place rel12-signoff rel12-own-checks rel12-scan-shift rel12-check-floorplan \
-  rel12-checks rel12-handoff-views rel12-handoff-update rel12-picture rel12-timing-excerpt \
+  rel12-checks rel12-model-check rel12-model-check-selftest rel12-handoff-views rel12-handoff-update rel12-picture rel12-timing-excerpt \
   rel12-sensor-reports rel12-record-sensor-reports
 
 rel12-layout: eco-synth
@@ -40,11 +40,15 @@ rel12-signoff: rel12-layout
 
 # Own checks on the 1.2 layout
 # The RTL is 1.1's, so the reset run is the ECO's. The floorplan check reads
-# the final layout without fill, since the chains are ordered only after the
-# clock tree.
+# the final layout without fill and holds it to the committed chain table,
+# since the chains are ordered only after the clock tree.
+REL12_OWN_CHECKS := eco-reset-x rel12-scan-shift scan-shift-selftest rel12-check-floorplan \
+  check-floorplan-chains-selftest rel12-checks checks-selftest rel12-check-clocks rel12-check-clocks-selftest \
+  check-hold-cells check-hold-cells-selftest rel12-model-check rel12-model-check-selftest
+
 rel12-own-checks:
 	@failed=""; \
-	for check in eco-reset-x rel12-scan-shift rel12-check-floorplan rel12-checks; do \
+	for check in $(REL12_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "1.2 own checks failed:$$failed"; exit 1; fi
@@ -54,7 +58,7 @@ rel12-scan-shift:
 	  SCAN_STITCH_REPORT=$(REL12_REPORTS)/scan_chains.rpt
 
 rel12-check-floorplan: $(REL12_RESULTS)/6_final_check.def
-	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$<
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$< CHECK_FLOORPLAN_OPTIONS="--chains flow/rel12/scan_chains.txt"
 
 $(REL12_RESULTS)/6_final_check.def: $(REL12_RESULTS)/6_final.gds eco/write_check_def.tcl
 	$(ORFS) FLOW_VARIANT=$(REL12_VARIANT) run RUN_SCRIPT=$(abspath eco/write_check_def.tcl) \
@@ -67,6 +71,14 @@ rel12-checks:
 	  CLOCK_SPEF=$(REL12_RESULTS)/6_final.spef
 
 # Views and records
+# The model check times the layout flat and through its views at each port
+# group; its self-test gives the SS view as the FF one, which must fail.
+rel12-model-check:
+	@$(MAKE) --no-print-directory model-check $(REL12_HANDOFF) MODEL_CHECK_DIR=build/model_check-rel12
+
+rel12-model-check-selftest:
+	@$(MAKE) --no-print-directory model-check-selftest $(REL12_HANDOFF) MODEL_CHECK_DIR=build/model_check-rel12-bad
+
 rel12-handoff-views:
 	@$(MAKE) --no-print-directory handoff-views $(REL12_HANDOFF)
 

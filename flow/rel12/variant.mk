@@ -14,6 +14,3 @@ variant_stage_2_1_floorplan := flow/rel12/config.mk flow/rel12/variant.mk
 variant_stage_4_1_cts := flow/rel12/cts_post.tcl flow/rel12/sram_clock.tcl flow/rel12/scan_order.tcl \
   flow/rel12/hold_classes.tcl
 variant_stage_5_1_grt := flow/rel12/grt_post.tcl
-
-$(FLOW_NETLIST):
-	@echo "$@ is missing: make eco-synth writes it"; exit 1
