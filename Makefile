@@ -1,8 +1,9 @@
 # Ackee-DIR tracker slice
-# make test       what CI runs: lock, design, bench, coverage and mutants, the
-#                 four-state reset run, the flow to global placement,
-#                 equivalence, the early sign-off run, the floorplan check and
-#                 the own checks' runs on their bad cases
+# make test       what CI runs: lock, design, bench, coverage and mutants of
+#                 1.0 and 1.1, the four-state reset run, the 1.2 flow to global
+#                 placement with its equivalence, early sign-off run and
+#                 floorplan check, 1.0's placement for the chain table's bad
+#                 case, and the own checks' runs on their bad cases
 # make model      protocol models (outside CI)
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
@@ -25,8 +26,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: test function model unit signoff own-checks picture timing-excerpt
 
-test: function eco-function reset-x reset-x-selftest place equivalence early check-floorplan \
-  check-floorplan-selftest checks-selftest
+test: function eco-function reset-x reset-x-selftest rel12-ci place check-floorplan-selftest \
+  check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest
 
 # Lock, design.json, the bench on the RTL, coverage and the mutants
 function:

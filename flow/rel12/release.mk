@@ -17,7 +17,7 @@ REL12_HANDOFF := HANDOFF_DB=$(REL12_RESULTS)/6_final.odb HANDOFF_DEF=$(REL12_RES
   HANDOFF_NETLIST=$(REL12_RESULTS)/6_final.v HANDOFF_GDS=$(REL12_RESULTS)/6_final.gds \
   HANDOFF_DIR=build/handoff-rel12 COMMITTED_VIEWS=views/$(REL12_NAME)
 
-.PHONY: rel12-layout rel12-place rel12-signoff rel12-own-checks rel12-scan-shift rel12-check-floorplan \
+.PHONY: rel12-layout rel12-place rel12-ci rel12-signoff rel12-own-checks rel12-scan-shift rel12-check-floorplan \
   rel12-checks rel12-model-check rel12-model-check-selftest rel12-handoff-views rel12-handoff-update rel12-picture rel12-timing-excerpt \
   rel12-sensor-reports rel12-record-sensor-reports
 
@@ -26,6 +26,13 @@ rel12-layout: eco-synth
 
 rel12-place: eco-synth
 	$(REL12_FLOW) place
+
+# What CI runs of the layout: the 1.2 flow to global placement, its
+# equivalence with the 1.1 RTL, the early sign-off run and the floorplan
+# check. The placed design has the stitched chain order, so the chain table
+# is checked on the final layout only.
+rel12-ci: eco-synth
+	$(REL12_FLOW) equivalence early check-floorplan
 
 # Every part runs even when an earlier one fails; the target fails if any did.
 rel12-signoff: rel12-layout
