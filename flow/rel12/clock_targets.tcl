@@ -9,14 +9,15 @@ set insertion_tolerance 10
 # Macro clock offset: the arrival at an SRAM or register file clock pin minus
 # the mean at the clk registers. The mean offset over those pins must lie
 # within the tolerance of the target, and every pin within the band of it.
-# These are placeholders until the figures of a settled 1.2 layout replace
-# them. FF is centred on the range that the tree stage aims at (macro clocks
-# at least SRAM_CLOCK_OFFSET_PS = 25 ps early at FF, up to about 35 ps), and
-# SS and TT are FF's figures scaled by the 1.1 insertion delay over FF's
-# (1.78 and 1.28).
-set offset_placeholders 1
+# The taps aim at 25 ps or more at FF, at most two nets up the branch
+# (flow/rel12/config.mk), which put the pins 20 to 39 ps early at FF and
+# 56 to 82 ps early at SS on the 1.2 layout of commit 56483e5. The targets
+# are that layout's means; a tolerance of about a quarter of the offset and
+# a band of half of it catch a tap that moved a level or a tree that shifted
+# under the macros.
+set offset_placeholders 0
 set offset_targets {
-  SS {target -49.0 tolerance 13.5 band 27.0}
-  TT {target -35.5 tolerance 9.5 band 19.0}
-  FF {target -27.5 tolerance 7.5 band 15.0}
+  SS {target -67.0 tolerance 15.0 band 30.0}
+  TT {target -45.0 tolerance 10.0 band 20.0}
+  FF {target -32.0 tolerance 8.0 band 16.0}
 }
