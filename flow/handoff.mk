@@ -15,6 +15,11 @@ HANDOFF_THREADS ?= 4
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
+# Clock tree arcs of the timing models: as the layout tool writes them (the
+# earliest and latest clock pin, macros included), or with mean the
+# registers' mean early and late arrival (release 1.2, whose SRAMs are
+# clocked early on purpose)
+HANDOFF_TREE_ARCS ?=
 HANDOFF_MODES := func shift
 COMMITTED_VIEWS := views/$(DESIGN_NAME)
 HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
@@ -72,8 +77,11 @@ handoff-views:
 	    --out $(HANDOFF_WORK)/model_$$corner.sdc || exit 1; \
 	  $(call handoff_session,flow/handoff_model.tcl,model_$$corner,\
 	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/model_$$corner.sdc \
-	    HANDOFF_RAW_LIB=$(abspath $(HANDOFF_WORK))/raw_$$corner.lib) || exit 1; \
+	    HANDOFF_RAW_LIB=$(abspath $(HANDOFF_WORK))/raw_$$corner.lib \
+	    HANDOFF_TREE_OFFSETS=$(abspath $(HANDOFF_WORK))/tree_offsets_$$corner.txt \
+	    HANDOFF_TREE_ARCS=$(HANDOFF_TREE_ARCS)) || exit 1; \
 	  python3 scripts/handoff_views --design $(DESIGN_NAME) liberty --raw $(HANDOFF_WORK)/raw_$$corner.lib \
+	    $(if $(HANDOFF_TREE_ARCS),--tree-offsets $(HANDOFF_WORK)/tree_offsets_$$corner.txt) \
 	    --corner $$corner --out $(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done; \
 	echo "handoff: reserved M7 tracks in the DEF and the abstract"; \

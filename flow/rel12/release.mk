@@ -15,7 +15,7 @@ REL12_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(REL12_
 REL12_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(REL12_NAME)
 REL12_HANDOFF := HANDOFF_DB=$(REL12_RESULTS)/6_final.odb HANDOFF_DEF=$(REL12_RESULTS)/6_final.def \
   HANDOFF_NETLIST=$(REL12_RESULTS)/6_final.v HANDOFF_GDS=$(REL12_RESULTS)/6_final.gds \
-  HANDOFF_DIR=build/handoff-rel12 COMMITTED_VIEWS=views/$(REL12_NAME)
+  HANDOFF_DIR=build/handoff-rel12 COMMITTED_VIEWS=views/$(REL12_NAME) HANDOFF_TREE_ARCS=mean
 
 .PHONY: rel12-layout rel12-place rel12-ci rel12-signoff rel12-own-checks rel12-scan-shift rel12-check-floorplan \
   rel12-checks rel12-model-check rel12-model-check-selftest rel12-handoff-views rel12-handoff-update rel12-picture rel12-timing-excerpt \
