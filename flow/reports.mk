@@ -1,5 +1,6 @@
-# Reports on a finished sign-off run: sensor interface timing and the static
-# drop at the sensor's supply pins. Include after flow/flow.mk.
+# Reports on a finished run: sensor interface timing, the static drop at the
+# sensor's supply pins and the hold-repair cells by class. Include after
+# flow/flow.mk.
 
 ifndef DESIGN_NAME
 $(error flow/reports.mk needs flow/flow.mk included first)
@@ -72,3 +73,33 @@ record-sensor-reports:
 	    cat $(REPORTS_DIR)/$$report.txt; } > runs/$$report$(RECORD_SUFFIX).txt; \
 	  echo "wrote runs/$$report$(RECORD_SUFFIX).txt"; \
 	done
+
+# Hold-repair cells by class, from a final netlist (1.0's by default), for
+# example for 1.2:
+# make hold-classes HOLD_NETLIST=$(ORFS_WORK)/results/asap7/ackee_dir/rel12/6_final.v \
+#   HOLD_REPORT=build/reports/hold-classes-rel12.txt
+HOLD_NETLIST ?= $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base/6_final.v
+HOLD_REPORT ?= $(REPORTS_DIR)/hold-classes.txt
+HOLD_LEFS := $(addprefix --lef ,$(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_32x46.lef views/thermal_sensor.lef)
+HOLD_NONE := tests/cases/hold_classes_none.v
+
+.PHONY: hold-classes hold-classes-selftest
+
+hold-classes:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@python3 scripts/hold_cell_classes $(HOLD_LEFS) $(HOLD_NETLIST) > $(HOLD_REPORT) || \
+	  { rm -f $(HOLD_REPORT); exit 1; }
+	@cat $(HOLD_REPORT)
+
+# A netlist without hold cells must stop the report with exit status 2.
+hold-classes-selftest:
+	@mkdir -p $(REPORTS_DIR)
+	@python3 scripts/hold_cell_classes $(HOLD_LEFS) $(HOLD_NONE) > /dev/null \
+	  2> $(REPORTS_DIR)/hold-classes-none.err; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'no hold cell' $(REPORTS_DIR)/hold-classes-none.err; then \
+	  cat $(REPORTS_DIR)/hold-classes-none.err; \
+	  echo "hold_cell_classes gave exit status $$status on $(HOLD_NONE), not 2 for want of hold cells"; exit 1; \
+	fi; \
+	echo "hold_cell_classes stopped on $(HOLD_NONE) with exit status 2, as it must:"; \
+	cat $(REPORTS_DIR)/hold-classes-none.err

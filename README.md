@@ -223,6 +223,15 @@ sensor pin at SS, TT and FF with OpenSTA (about 4 minutes on 2 threads), and
 assumptions and findings are in `runs/sensor-timing.rst` and
 `runs/sensor-ir.rst`.
 
+`make hold-classes` sorts the hold-repair buffers of a final netlist by the
+sequential pins that each chain of them delays (scan links, SRAM write data,
+macro data and address, flop D pins and the rest) and gives their cells and
+area per class and per master. It reads release 1.0's netlist in the build
+folder unless `HOLD_NETLIST` names another, writes
+`build/reports/hold-classes.txt` (or `HOLD_REPORT`) and states its counting
+rules at the end. A netlist without hold cells stops it with exit status 2,
+which `make hold-classes-selftest` shows on `tests/cases/hold_classes_none.v`.
+
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, OpenROAD with the OpenROAD flow scripts (`$FLOW_HOME`) and the
 ASAP7 kit, OpenSTA (`sta`) for the sensor timing report, rumur for the
