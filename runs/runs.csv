@@ -28,3 +28,7 @@ eco-3-err-clear (whole run 1 of the ECO configuration; bench patch not yet in),2
 eco-3-err-clear (whole run 2; --record; bench patch in),2026-12-24,956f860,6_final (GDS; SIGNOFF PASS; frozen kept; 134 cells added),23.3,0,8.7,0,0,14996
 release-1.1 make signoff (fresh clone; 1.0 then the ECO),2026-12-24,629a427,6_final of both (GDS; SIGNOFF PASS for both; record 21 of 21 each),23.3,0,8.7,0,0,14996
 release-1.1 --release of the ECO (fresh clone),2026-12-24,629a427,6_final (GDS; SIGNOFF PASS at the release bars),23.3,0,8.7,0,0,14996
+rel12-trial-1 (macro taps; chain order; delay cells free),2026-12-24,781a0b2,6_final (timing and layout groups; equivalence failed: scan_out buffers),,,,,,
+rel12-trial-2 (scan_out port buffers kept),2026-12-24,6e5898d,6_final (timing and layout groups; 3976 hold cells),25.9,0,,0,0,
+rel12-trial-4 (repair pads only short ends; global-route margin 10 ps),2026-12-24,25beeb0,6_final (timing and layout groups; 624 hold cells; port skew 28.1 ps),41.1,0,6.8,0,0,14105
+rel12-trial-5 (macro leaf buffer beside the tree buffer),2026-12-24,56483e5,6_final (timing and layout groups; 1282 hold cells; port skew 22.6 ps),30.6,0,5.3,0,0,14183
