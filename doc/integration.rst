@@ -20,6 +20,209 @@ gave SIGNOFF PASS) and from the project's own checks on the same layout. A
 later run replaces them in those places only. Every other figure is a
 requirement or a setting of the constraints and the flow.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the 1.1 function (Plan, Layout of release
+1.2) that drops in for 1.1. The die, the ports, the pins and the pin order
+are those of 1.1, and the abstract in ``views/ackee_dir-rel12/`` equals 1.1's
+byte for byte. The timing models differ in their figures only. ``make
+rel12-handoff-views`` writes them, with the rest of the hand-off files, to
+``build/handoff-rel12``. The figures below are from the 1.2 layout of commit
+56483e5 (the hold recovery run record, trial 5), and the release notes of
+1.2 list its sign-off figures.
+
+For the top level, three things change:
+
+- The block's registers are spread wider. The largest offset of a port
+  register from the mean insertion delay is 22.6 ps at SS (1.1: 16.3 ps), and
+  the port budgets lose the difference. This misses the goal of 1.2 and stays
+  open.
+- Worst hold slack inside the block at FF is +5.3 ps (1.1: +8.7 ps).
+- The SRAMs and register files are clocked early on purpose, so the timing
+  models' clock tree arcs now give the registers' mean early and late
+  arrival, not the earliest and latest clock pin (below).
+
+The mean insertion delay, which the top balances to, is unchanged within
+2.3 ps (the 1.2 clock check, at the registers, macros left out):
+
+.. list-table:: Mean insertion delay at the ``clk`` registers (ps)
+   :header-rows: 1
+
+   * - Corner
+     - 1.1 (sign-off)
+     - 1.2 (1.2 clock check)
+     - SRAM and register-file clock pins against the mean, 1.2
+   * - SS
+     - 327.9
+     - 326.3
+     - -67.3 on average, -82.0 to -55.8
+   * - TT
+     - 236.2
+     - 233.9
+     - -44.9 on average, -54.1 to -34.5
+   * - FF
+     - 184.0
+     - 182.2
+     - -32.1 on average, -39.0 to -20.5
+
+Sign-off's own figure for the mean (the register nearest it at SS) is
+329.7 ps, against 327.9 ps for 1.1. The 24 macro clock pins are the 16 SRAMs'
+``clk`` and the register files' ``wclk`` and ``rclk``; the sensor's clock is
+unchanged.
+
+The timing models were compared with flat timing of the same layout (``make
+rel12-model-check``: each port group, setup and the latest output arrival
+through the SS model, hold and the earliest output arrival through the TT and
+FF models, with ideal clocks at the early and late arrival of the register
+that the budgets count from). Every figure of the models is pessimistic, by
+4.5 to 16.5 ps:
+
+.. list-table:: Models against flat timing, 1.2 (ps, model less flat)
+   :header-rows: 1
+
+   * - Check
+     - host
+     - dram
+     - dev
+     - snp
+     - rsp
+     - reg
+   * - input setup slack, SS
+     - -14.6
+     - -10.0
+     - -11.9
+     - -10.1
+     - -10.0
+     - -10.7
+   * - latest output arrival, SS
+     - +16.5
+     - +16.4
+     - +16.4
+     - +16.5
+     -
+     - +9.5
+   * - input hold slack, FF
+     - -5.0
+     - -9.0
+     - -7.0
+     - -8.9
+     - -9.0
+     - -6.1
+   * - earliest output arrival, FF
+     - -6.0
+     - -6.2
+     - -6.2
+     - -6.2
+     -
+     - -4.5
+
+The models give one pair of clock tree arcs for all registers, at their mean,
+while flat timing clocks each port register by its own branch; with the
+registers spread over 45 ps at SS, the port registers late in the spread read
+later in the model. As written by the layout tool, the earliest arc was an
+SRAM tap, 58 ps earlier than in 1.1's SS model, and the models then read up
+to 57 ps optimistic; that is why the 1.2 views move both arcs to the
+registers' mean. The whole table is in the model check's record of 1.2. The scan inputs have no hold check in the
+views, which are of the functional mode.
+
+The scan chains keep their flops, domains and pins, and are ordered anew on
+the clock leaves. Their ends change:
+
+.. list-table:: Scan chains of 1.2, as the floorplan check holds them
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - First flop
+     - Last flop
+   * - 0
+     - ``clk``
+     - 1,124
+     - ``g_bank[0].u_bank.write_row[17]$_DFF_P_``
+     - ``u_bank_dispatch.payload[181]$_DFFE_PP_``
+   * - 1
+     - ``clk``
+     - 1,124
+     - ``g_bank[0].u_bank.dev_result[10]$_DFF_P_``
+     - ``g_bank[3].u_bank.host_result[9]$_DFF_P_``
+   * - 2
+     - ``clk``
+     - 1,124
+     - ``g_bank[4].u_bank.write_row[1]$_DFF_P_``
+     - ``g_bank[5].u_bank.barrier_late[23]$_DFF_P_``
+   * - 3
+     - ``clk``
+     - 1,123
+     - ``g_head[0].u_recall_table.rsp_word[0]$_DFF_P_``
+     - ``g_bank[9].u_bank.write_row[100]$_DFF_P_``
+   * - 4
+     - ``clk``
+     - 1,124
+     - ``g_head[0].u_snoop_queue.snp_msg[0]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.snp_msg[56]$_DFFE_PP_``
+   * - 5
+     - ``clk``
+     - 1,124
+     - ``g_head[0].u_snoop_queue.snp_msg[43]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.snp_msg[68]$_DFFE_PP_``
+   * - 6
+     - ``clk``
+     - 1,123
+     - ``g_head[1].u_recall_table.rsp_word[1]$_DFF_P_``
+     - ``g_bank[9].u_bank.s4[19]$_DFF_P_``
+   * - 7
+     - ``clk``
+     - 1,124
+     - ``g_head[1].u_snoop_queue.snp_msg[16]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.words[5]$_DFF_P_``
+   * - 8
+     - ``clk``
+     - 1,124
+     - ``g_head[1].u_snoop_queue.snp_msg[66]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.stage_word[2][38]$_DFFE_PP_``
+   * - 9
+     - ``clk``
+     - 1,123
+     - ``g_head[0].u_snoop_queue.stage_word[0][32]$_DFF_P_``
+     - ``g_head[3].u_recall_table.g_entry[3].line_q[7]$_DFF_P_``
+   * - 10
+     - ``clk``
+     - 1,124
+     - ``g_head[2].u_recall_table.rsp_word[15]$_DFF_P_``
+     - ``g_head[3].u_recall_table.g_entry[3].line_q[8]$_DFF_P_``
+   * - 11
+     - ``clk``
+     - 1,124
+     - ``g_head[2].u_snoop_queue.snp_msg[46]$_DFFE_PP_``
+     - ``u_hold_queue.g_entry[7].hdr_q[68]$_DFF_P_``
+   * - 12
+     - ``clk``
+     - 1,123
+     - ``g_head[3].u_recall_table.rsp_word[1]$_DFF_P_``
+     - ``u_device_port.edge_tag[0]$_DFF_P_``
+   * - 13
+     - ``clk``
+     - 1,124
+     - ``g_head[3].u_snoop_queue.snp_msg[14]$_DFFE_PP_``
+     - ``u_hold_queue.g_entry[1].hdr_q[56]$_DFF_P_``
+   * - 14
+     - ``clk``
+     - 1,124
+     - ``g_head[3].u_snoop_queue.snp_msg[70]$_DFFE_PP_``
+     - ``g_head[3].u_snoop_queue.snp_msg[56]$_DFFE_PP_``
+   * - 15
+     - ``clk``
+     - 1,123
+     - ``g_bank[10].u_bank.write_row[60]$_DFF_P_``
+     - ``g_bank[15].u_bank.write_row[17]$_DFF_P_``
+   * - 16
+     - ``clk_reg``
+     - 73
+     - ``u_reg_block.reg_rdata[31]$_DFF_P_``
+     - ``u_reg_block.u_cfg_ack_sync.data_out$_DFF_P_``
+
 Release 1.1
 -----------
 
