@@ -83,9 +83,9 @@ Hold cells by class, from the final netlists (``make hold-classes``):
      - 9,431 (787.1 um2)
      - 1,282 (86.4 um2)
 
-The count of the 1.0 table in the recovery plan (3,091 and 1,511 in the
-second and third rows) divided the cells of chains that reach both kinds of
-pin otherwise; the script's rule is given with its output.
+The recovery plan's table of 1.0 (3,091 and 1,511 in the second and third
+rows) came from another reading of the same netlist; the script's rule puts
+44 cells the other way, and its output gives the rule.
 
 Sign-off figures (1.1: the whole run of commit 956f860; 1.2: see the
 release record):
