@@ -32,3 +32,5 @@ rel12-trial-1 (macro taps; chain order; delay cells free),2026-12-24,781a0b2,6_f
 rel12-trial-2 (scan_out port buffers kept),2026-12-24,6e5898d,6_final (timing and layout groups; 3976 hold cells),25.9,0,,0,0,
 rel12-trial-4 (repair pads only short ends; global-route margin 10 ps),2026-12-24,25beeb0,6_final (timing and layout groups; 624 hold cells; port skew 28.1 ps),41.1,0,6.8,0,0,14105
 rel12-trial-5 (macro leaf buffer beside the tree buffer),2026-12-24,56483e5,6_final (timing and layout groups; 1282 hold cells; port skew 22.6 ps),30.6,0,5.3,0,0,14183
+release-1.2 make signoff (fresh clone; 1.0, 1.1, 1.2),2026-12-24,1bebe0c,6_final of all three (1.0 and 1.1 SIGNOFF PASS with records; 1.2 29 passed; goals open: port skew; record missing),30.6,0,5.3,0,0,14183
+release-1.2 --record of 1.2 (main checkout),2026-12-24,1bebe0c,6_final (SIGNOFF OPEN: port skew 22.6 ps; record written),30.6,0,5.3,0,0,14183

@@ -11,134 +11,119 @@ the owning head through one of four snoop queues (32x46 SRAMs). The slice is
 built in ASAP7 at 1.0 GHz as one flat level, with the analog team's thermal
 sensor as a black box on the south edge. Release 1.1 adds a clear of the
 error counters from the register port (`CTRL.ERR_CLEAR`), made as an ECO on
-the routed layout of release 1.0.
+the routed layout of release 1.0. Release 1.2 is a new layout of the 1.1
+function that drops in for 1.1 and gives back most of the cells and area that
+hold repair took in the first closure.
 
 ![Routed slice](doc/ackee_dir.png)
 
-The routed design of release 1.1 (the ECO's layout, commit 956f860), drawn by
-`make eco-picture` without the power grid or the wires. Registers are coloured by the unit in their names, and the
+The routed design of release 1.2 (commit 56483e5), drawn by `make
+rel12-picture` without the power grid or the wires. Registers are coloured by the unit in their names, and the
 other cells by the unit of the nearest register in the netlist. Black marks
 are clock buffers. The ticks along the edges are the pins, grouped by
 interface, and the dashed box is the sensor's 5 um halo.
 
 ## Targets
 
-Figures are those of release 1.1. They come from the whole sign-off run of the
-ECO's configuration at commit 956f860 (`signoff run
-signoff/ackee_dir-eco1.toml -j 6 --record`, SIGNOFF PASS) and from `make
-eco-own-checks` on the same layout. Where a figure cannot change in the ECO
-(the die, placed figures, the sensor reports and clock trees of 1.0), it comes
-from the whole run of release 1.0 at commit 0b1649c and its own checks, and
-the row says so. Excerpts are in `runs/signoff/ackee_dir-eco1_956f860.txt`,
-and both runs' figures in `runs/signoff.csv`.
-Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold, with
-extracted parasitics, 5% OCV, 10% on the typical-only SRAMs and the
-specification's uncertainty. Every figure that involves the SRAMs or their
-power is an estimate.
+Figures are those of release 1.2. They come from the whole sign-off run of
+`signoff/ackee_dir-rel12.toml` in `make signoff` from a fresh clone of commit
+1bebe0c (the layout of commit 56483e5, rebuilt to the same views byte for byte) and from the own
+checks in the same run. Excerpts are in `runs/signoff/`, and the figures in
+`runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) for setup and at SS, TT
+and FF for hold, with extracted parasitics, 5% OCV, 10% on the typical-only
+SRAMs and the specification's uncertainty. Every figure that involves the
+SRAMs or their power is an estimate.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | worst setup slack +23.3 ps (func, SS); shift +682 ps | met |
-| Hold | met at every corner | worst +8.7 ps (func and shift, FF; 1.0: +8.6 ps) | met |
+| Core clock | 1.0 GHz at SS | worst setup slack +30.6 ps (func, SS; 1.1: +23.3 ps, goal at least that) | met |
+| Hold | met at every corner | worst +5.3 ps (func and shift, FF; 1.1: +8.7 ps) | met |
 | Host acceptance, sustained workload | at least 99% | 99.4% (`bench_host_rate_pct`) | met |
 | Device-read acceptance | at least 99% | 99.2% (`bench_dev_rate_pct`) | met |
 | Latency, host request to DRAM side | at most 8 cycles | 7 (`bench_latency_cycles`) | met |
-| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 82,916 synthesized at depth 8 (patched RTL of 1.1: 82,665); 102,896 standard cells in the ECO's layout, 102,762 in 1.0's | depth set to 8 |
-| Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2, goal 69,490 to 69,491), core 184.194 x 368.28 um | met |
-| Utilization | as placed | 57.6% of the core with macros; 38.7% of the free core (own check) | recorded |
-| Static IR drop | at most 3% a rail | 1.70% (10.7 mV) on VDD, 1.55% (9.8 mV) on VSS | met |
-| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at each of the 12 M5 pin shapes (own check and `runs/sensor-ir-eco1.txt`) | met |
-| Sensor interface timing | met | read path +5,412 ps setup at SS; `sel` hold +72.2 ps at FF; every pin at SS, TT and FF in `runs/sensor-timing-eco1.txt` | met |
-| Clock trees | skew bounded | `clk` skew 33.2 ps, insertion 332 to 365 ps, SRAMs 340 to 359 ps; `clk_reg` 232 to 235 ps (own check); sign-off's clock skew 31.3 ps | met |
-| SLVT share | at most 35% of cells | 3.8% by count, 2.6% by area | met |
-| Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the ECO's routed DEF and in its abstract | met |
-| Power at SS, workload window | recorded | 151.9 mW, of which 120.5 mW macro budgets and Liberty power | recorded |
-| Routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers (71,520 markers in 13 rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins, since the kit has no LVS deck | met |
-| Antenna | clean | the flow's check finds 0 violations; sign-off's check is not applicable, since the kit has no antenna rules | not judged by sign-off |
-| Equivalence (layout to synthesis and to RTL) | proved | the ECO's layout proved against the patched RTL and its synthesis, scan held off | met |
-| ECO against the released layout | ports, pins, pin order, outline and placement kept; goals from the change's size | all five kept; 134 cells added (goal 134), 0 removed, resized or moved (goals 0), 268 nets rerouted (goal 272) | met |
-| Hand-off views | equal to a fresh build | the 1.1 abstract and SS, TT and FF timing models (`views/ackee_dir-eco1/`) equal the rebuilt ones (sign-off's rebuilt check, 4 of 4), as do 1.0's | met |
-| Scan | every chain shifts | 17 chains (16 of 1,123 to 1,124 flops on `clk`, 73 on `clk_reg`) all pass the shift run on the ECO's netlist | met |
-| Reset | no control output unknown after reset | 10 control outputs known for 600 cycles from an all-X start, patched RTL | met |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.34% of branches (patched copy) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (patched copy) | met |
-| Protocol models | pass, under 5 minutes each | messages 166 s, pipeline 294 s; 18 of 18 fault switches caught | met (commit edef69b) |
-| Placed setup slack before the tree | within about 50 ps | -20.6 ps worst, -87.1 ps total (CI run of commit 0b1649c; the ECO has no placement stage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for the ECO (commit 956f860) and for release 1.0 (commit 0b1649c) | met |
-
-The slice is one flat level, so there is no flat timing across a hierarchy to
-join: sign-off times the whole layout at once, and no own script for it is
-needed.
+| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 82,665 synthesized at depth 8 (RTL of 1.1); 93,914 placed in 1.2 (goal at most 98,500; 1.1: 102,896) | depth set to 8 |
+| Hold repair cells, every stage | at most 4,000 (1.2 goal) | 1,282 (1,175 at the tree stage, 103 at global route, 4 in the ECO stage; 1.0: 9,451), 86.4 um2 | met |
+| Cell area | at most 14,600 um2 (1.2 goal) | 14,183 um2 (1.1: 14,996) | met |
+| Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2), and 1.1's ports, pins, pin order and outline kept (frozen check) | met |
+| Static IR drop | at most 3% a rail | 2.00% (12.6 mV) on VDD, 2.04% (12.8 mV) on VSS | met |
+| IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at the worst of the 12 M5 pin shapes (own check and `runs/sensor-ir-rel12.txt`) | met |
+| Sensor interface timing | met | read path +5,436 ps setup at SS; `sel` hold +24.5 ps at FF (1.1: +72.2 ps); every pin at SS, TT and FF in `runs/sensor-timing-rel12.txt` | met |
+| Clock trees | skew bounded; mean insertion within 10 ps of 1.1 | `clk` skew 56.4 ps over the registers (own check, bar 80); mean insertion 326.3, 233.9 and 182.2 ps at SS, TT and FF (1.1: 327.9, 236.2, 184.0); sign-off's clock latency 329.7 ps (goal 317.9 to 337.9) | met |
+| Macro clock offset | 1.2 clock check | SRAM and register-file clocks 67.3, 44.9 and 32.1 ps before the registers' mean at SS, TT and FF, within the 1.2 clock check's targets | met |
+| Port register offset from the mean | at most 16.3 ps (1.2 goal, 1.1's figure) | 22.6 ps at SS | **missed**, pending |
+| SLVT share | at most 35% of cells | 6.8% by count, 4.3% by area | met |
+| Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the routed DEF and in the abstract | met |
+| Power at SS, workload window | at most 151.872 mW (1.2 goal) | 151.08 mW, of which 120.5 mW macro budgets and Liberty power | met |
+| Routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers (72,528 markers in 14 rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins, since the kit has no LVS deck | met |
+| Antenna | clean | sign-off's check is not applicable, since the kit has no antenna rules | not judged by sign-off |
+| Equivalence (layout to synthesis and to RTL) | proved | the 1.2 layout proved against its synthesis; the placed 1.2 netlist proved against the 1.1 RTL in CI, scan held off | met |
+| Hand-off views | equal to a fresh build; models not optimistic | the 1.2 abstract (1.1's, byte for byte) and SS, TT and FF models equal the rebuilt ones; the models read 4.5 to 16.5 ps pessimistic against flat timing (`make rel12-model-check`) | met |
+| Scan | every chain shifts; 17 chains, balanced | 17 chains (16 of 1,123 to 1,124 flops on `clk`, 73 on `clk_reg`) pass the shift run on the 1.2 netlist and equal the committed chain table | met |
+| Reset | no control output unknown after reset | 10 control outputs known for 600 cycles from an all-X start, RTL of 1.1 | met |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.85% and 99.34%; 30 of 30 and 20 of 20 (RTL of 1.1) | met |
+| Sign-off | SIGNOFF PASS | 1.0 and 1.1: SIGNOFF PASS with their records; 1.2: 29 checks passed, goals open (port skew), record written by the run below | open |
 
 ## Status
 
-This is **release 1.1** (`doc/release-1.1.rst`), and both layouts are
-**signed off**. Release 1.1 adds `CTRL.ERR_CLEAR`, which holds the error
-counters at 0 (Interface specification, Register port, Clearing the error
-counters), as an ECO on the routed database of release 1.0. The released RTL,
-bench and flow scripts are unchanged and still rebuild 1.0. The change is the
-RTL and bench patches in `eco/`, which make applies to a copy, the ECO script
-`eco/err_clear.tcl`, and the configuration `signoff/ackee_dir-eco1.toml`,
-which includes the same limits and adds a frozen table and goals on the
-size of the change.
+This is **release 1.2** (`doc/release-1.2.rst`). Releases 1.0 and 1.1 stay
+signed off, and `make signoff` still rebuilds both with their records. 1.2 is
+a new layout of the 1.1 RTL in the flow variant `rel12` (`flow/rel12/`): the
+SRAM and register-file clocks come from earlier taps of the tree, the scan
+chains are ordered on the clock leaves once the tree exists, and hold repair
+uses the kit's delay cells and pads only the ends under its margin, with
+margins from the trials (plan document, Layout of release 1.2; the hold
+recovery run record). Hold repair cells fell from 9,451 to 1,282, the cell
+area from 14,996 to 14,183 um2, and setup slack rose from +23.3 to +30.6 ps.
 
-* The whole sign-off run of the ECO's configuration at commit 956f860
-  (`signoff run signoff/ackee_dir-eco1.toml -j 6 --record`) gave **SIGNOFF
-  PASS**: 30 checks passed, antenna, levels and faults were not applicable,
-  and the record was written. The frozen check kept ports, pins, pin order,
-  outline and placement, with 134 cells added and none removed, resized or
-  moved. `make eco-own-checks` passed on the same layout.
-* From a fresh clone of commit 629a427 with an empty HOME, `make signoff`
-  rebuilt release 1.0 and then the ECO and gave SIGNOFF PASS for both (1.0:
-  30 passed, record 21 of 21 against the run of commit 0b1649c; ECO: 31
-  passed, record 21 of 21, frozen and goals passed, rebuilt views 4 of 4), and
-  every own check and its bad case passed on both layouts, in 63 minutes.
-  `signoff run signoff/ackee_dir-eco1.toml --release` then gave SIGNOFF PASS
-  in the same clone (23 minutes). Excerpts are in
-  `runs/signoff/release-1.1_629a427.txt`. Later commits change only documents
-  and run records.
-* Release 1.0 stays as signed off: the whole run of commit 0b1649c gave
-  SIGNOFF PASS (29 passed), repeated from a fresh clone of commit 2322ca0
-  (`runs/signoff/release-1.0_2322ca0.txt`).
-* The change was reviewed before the patch (review rows DR-26 to DR-28, two
-  of them serious, both fixed in the specification).
+* From a fresh clone of commit 1bebe0c with an empty HOME, `make signoff`
+  (86 minutes) rebuilt 1.0, 1.1 and 1.2. 1.0 and 1.1 gave SIGNOFF PASS (30 and
+  31 checks passed, records 21 of 21, 1.1's frozen table, goals and rebuilt
+  views passed) with every own check. 1.2 passed 29 checks and every own check
+  with its bad case (the 1.2 clock check, chain table, hold-cell count, model
+  check, scan shift, reset run, floorplan, SLVT, sensor drop, M7 tracks,
+  utilization, shared clock check), and its goals held all but the port skew;
+  its record check failed because `runs/signoff.csv` had no row for it yet, so
+  make signoff exited 2. Excerpts are in `runs/signoff/release-1.2_1bebe0c.txt`.
+  No make warning about an overridden recipe was printed.
+* `signoff run signoff/ackee_dir-rel12.toml --record` on the same layout then
+  gave **SIGNOFF OPEN** (29 passed, goals open on the port skew alone) and
+  wrote 1.2's rows into `runs/signoff.csv`, so the next `make signoff` judges
+  1.2's record.
+* `signoff run signoff/ackee_dir-rel12.toml --release` was not run to a pass:
+  the release bars allow nothing open, and the port skew goal is open.
+* CI (`make test`) passed on a fresh clone of commit 1bebe0c in 10 minutes 43 s.
 
-What is closed: the specification with the new section, its review, the RTL
-and bench patches with coverage and mutants on the patched copy in CI, the ECO
-script and its layout, the ECO's configuration and whole sign-off run, the
-own checks on both layouts, the views of both releases, the sensor reports of
-both, and everything that release 1.0 closed.
+What is closed: the recovery plan and its review (DR-29 to DR-35, three of
+them serious, fixed in the plan and the variant), the 1.2 flow variant and
+its trials, the 1.2 configuration and its goals but one, the 1.2 clock check,
+chain table, hold-cell count and model check with their bad cases, the views
+and integration notes of 1.2, and everything that 1.0 and 1.1 closed.
 
 What is open or not judged:
 
+* The port skew goal of 1.2 is missed: the port registers sit up to 22.6 ps
+  from the mean insertion delay at SS (1.1: 16.3 ps). The finished layout
+  spreads the `clk` registers over 45 ps (1.1: 31 ps) though the tree stage
+  builds them as evenly as 1.0's, and the cause is not found (run record,
+  Not met). The row is in `signoff/pending`, so sign-off of 1.2 is open and
+  its release run fails on it.
+* Hold inside the block at FF is +5.3 ps, against +8.7 ps in 1.1.
 * The SRAMs are the kit's stand-ins with a typical view only, and their power
   and the sensor's are budgets, so timing through them, power and IR drop are
   estimates.
-* Sign-off's antenna check has nothing to judge in this kit. The flow's own
-  check finds 0 violations, on the ECO's routing too.
+* Sign-off's antenna check has nothing to judge in this kit.
 * The scan shift and reset runs are zero-delay, and the scan netlist is
   simulated with RVT models for every flavour.
-* The goal on rerouted nets allows 5 nets beyond the 267 that the ECO
-  changes, since the incremental detailed route rips up neighbouring wires.
-  The first bound of 267 was missed by one such net.
-* The bench sees the copy of `ERR_CLEAR` only through the counters, since
-  sign-off allows no view inside the design. The specification gives no
-  latency from a port event to its counter, so the first counted cycle after a
-  write of 0 is checked to within a register cycle of B+2 to B+8. A write of 1
-  in the cycle in which `rst_reg_n` falls may reach the core or not, and the
-  bench accepts both.
-* The times of the new section hold only with `clk` at least five times as
-  fast as `clk_reg`, as in service.
-* The pipeline model has no fault switch for DR-25, since at its size a head
-  owns one line (the model's notes). The fault is covered by
-  `test=device_progress`.
-* The ECO stage's targets rest on two layouts of one netlist (run record
-  eco-2-correlation). Its extraction reads 8% more wire capacitance than
-  sign-off's.
-* The timing models have not been compared with flat timing of the block in a
-  top level, and leave out exceptions given with `-through` or `-to`.
-* No locked file was found to misstate the requirements, and
-  `signoff/pending` is empty.
+* The timing models carry one pair of clock tree arcs at the registers' mean
+  and no scan input hold, and the model check compares the worst figure of
+  each port group only. The 1.1 views' latest output arrival of seven
+  `snp*_msg` bits, which share a buffer with a `scan_out` port, reads about
+  300 ps late (pessimistic; found by the model check, not mended, since 1.1's
+  views are released).
+* Items of 1.1 that stand: the rerouted-nets allowance of the ECO, the bench's
+  view of `ERR_CLEAR` through the counters, and the times of that section at
+  the clock ratio of service.
+* No locked file was found to misstate the requirements.
 
 ## Documents
 
@@ -149,6 +134,8 @@ What is open or not judged:
 | `doc/integration.rst` | for the top level: pins and budgets, clocks, resets, scan chains, supply, reserved M7 tracks, the sensor, the estimates and the hand-off views |
 | `doc/release-1.0.rst` | what release 1.0 contains, its figures and its known limits |
 | `doc/release-1.1.rst` | what release 1.1 changed, the ECO and its figures |
+| `doc/release-1.2.rst` | what release 1.2 changed, before and after, and what is open |
+| `flow/rel12/` | the flow variant of release 1.2, its make targets and own checks |
 | `eco/` | the RTL and bench patches of release 1.1, the ECO script and its make targets |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `model/README.rst` | the protocol models, their sizes and findings |
@@ -160,13 +147,14 @@ What is open or not judged:
 ## Running it
 
 `make test` is the test command, and what CI runs (`.ci/run` installs its
-packages and calls it, 10 minutes 27 s from a fresh clone of commit be8cba8
-with an empty HOME). It runs the sign-off command's lock, design, bench,
-coverage and mutant checks for release 1.0 and again for the ECO's patched
-copy (`make eco-function`), the four-state reset run and its
-bad case, synthesis and the flow through global placement, the equivalence
-proof of the placed netlist against the RTL, the early sign-off run on the
-placed DEF, the floorplan check, and every own check on its bad case.
+packages and calls it; 10 minutes 43 s from a fresh clone of commit 1bebe0c with an empty HOME, with the 1.2 placed design at -40.1 ps worst setup slack before the tree). It runs the sign-off command's lock, design,
+bench, coverage and mutant checks for release 1.0 and again for the patched
+copy of 1.1 (`make eco-function`), the four-state reset run and its bad case,
+the 1.2 flow from the synthesis of the 1.1 RTL through global placement
+(`make rel12-ci`) with the equivalence proof of the placed netlist against
+that RTL, the early sign-off run of the 1.2 configuration and the floorplan
+check, 1.0's placement for the chain table's bad case, and every own check
+on its bad case.
 
 `make handoff` writes the views for the top level from the routed layout of
 1.0 to `build/handoff` and from the ECO's layout to `build/handoff-eco1`: GDS, abstract, timing models at SS, TT and FF, netlists,
@@ -187,16 +175,20 @@ which the functional views don't carry. The table is written to
 `build/model_check/model_check.txt` (37 s on 4 threads for the ECO's views).
 `make model-check-selftest` must fail the SS model given as the FF one.
 
-`make signoff` builds the layout from the RTL to GDS (about 2 minutes on 8
-threads, the post-route ECO stage included) and the hand-off views, runs the
-whole sign-off (about 27 minutes), which compares the committed views with the
-built ones, then the project's own checks, the timing excerpt and the two
-sensor reports. It then builds the ECO from the routed database (`make
-eco-layout`, under a minute) and synthesizes the patched RTL, and runs the
-same for the ECO (`make eco-signoff`: views, the whole sign-off run of
-`signoff/ackee_dir-eco1.toml`, `make eco-own-checks`, timing excerpt and
-sensor reports), and fails if any part of either failed. `signoff run
-signoff/ackee_dir-eco1.toml --release` applies the release bars to the ECO.
+`make signoff` builds the layout of 1.0 from the RTL to GDS (about 2 minutes
+on 8 threads, the post-route ECO stage included) and the hand-off views, runs
+the whole sign-off, which compares the committed views with the built ones,
+then the project's own checks, the timing excerpt and the two sensor reports.
+It then does the same for the ECO of 1.1 (`make eco-signoff`) and for the new
+layout of 1.2 (`make rel12-signoff`: `make rel12-layout`, the views, the
+whole run of `signoff/ackee_dir-rel12.toml` and `make rel12-own-checks`), and
+fails if any part failed. `signoff run signoff/NAME.toml --release` applies the
+release bars. The own checks of 1.2 are those below on its layout, the 1.2
+clock check (`make rel12-check-clocks`: the mean insertion at SS, TT and FF
+within 10 ps of 1.1's, and the macro clock offsets within their targets), the
+floorplan check held to the chain table of 1.2, the count of hold repair
+cells (`make check-hold-cells`, at most 4,000, from the stage logs) and the
+model check, each with its bad case.
 The own checks:
 
 | Own check | Target | Bar |
