@@ -87,8 +87,8 @@ The recovery plan's table of 1.0 (3,091 and 1,511 in the second and third
 rows) came from another reading of the same netlist; the script's rule puts
 44 cells the other way, and its output gives the rule.
 
-Sign-off figures (1.1: the whole run of commit 956f860; 1.2: see the
-release record):
+Sign-off figures (1.1: the whole run of commit 956f860; 1.2: the whole run in
+make signoff from a fresh clone of commit 1bebe0c, repeated with --record):
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,8 @@ Open
 - The port skew goal is missed (22.6 ps against 16.3 ps). The tree stage
   builds a tree as even as 1.0's, but the finished layout spreads the
   registers over 45 ps (1.1: 31 ps), and the cause is not found; the goal is
-  in the pending list, so sign-off of 1.2 is open and its release run fails
-  on it.
-- Hold inside the block at FF is +5.3 ps, against +8.7 ps in 1.1.
+  in the pending list, so sign-off of 1.2 is open (SIGNOFF OPEN, 29 checks
+  passed) and a release run cannot pass.
+- Hold inside the block at FF is +5.3 ps, against +8.7 ps in 1.1, and the
+  sensor's ``sel`` hold at FF +24.5 ps, against +72.2 ps.
 - The timing models are pessimistic by up to 16.5 ps against flat timing.
