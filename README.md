@@ -92,6 +92,8 @@ area from 14,996 to 14,183 um2, and setup slack rose from +23.3 to +30.6 ps.
 * `signoff run signoff/ackee_dir-rel12.toml --release` was not run to a pass:
   the release bars allow nothing open, and the port skew goal is open.
 * CI (`make test`) passed on a fresh clone of commit 1bebe0c in 10 minutes 43 s.
+* Commits after 1bebe0c add run records, documents and the report target
+  `make hold-classes`; none changes a flow script, a constraint or the RTL.
 
 What is closed: the recovery plan and its review (DR-29 to DR-35, three of
 them serious, fixed in the plan and the variant), the 1.2 flow variant and
@@ -162,7 +164,9 @@ parasitics, constraints with numbers and a manifest (about a minute on 4
 threads after the flow, Integration notes, Hand-off views). The abstract and
 the timing models are also committed in `views/ackee_dir/` and
 `views/ackee_dir-eco1/`, and `make handoff-update` and `make
-eco-handoff-update` copy new ones there.
+eco-handoff-update` copy new ones there. `make rel12-handoff-views` writes
+those of 1.2 to `build/handoff-rel12`, with its timing models' clock tree arcs
+at the registers' mean (`views/ackee_dir-rel12/`, `make rel12-handoff-update`).
 
 `make model-check` (and `make eco-model-check` for the ECO) times the layout
 at every port group flat and through the timing model of each corner, which
