@@ -6,12 +6,18 @@ export REL12_DIR = $(FLOW_DIR)/rel12
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/eco/synth/ackee_dir.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
-# Clock tree: early taps for the macros, scan order on the leaves, and the
+# Clock tree: early taps for the macros, port registers near the mean
+# arrival, scan order on the leaves with its ends near the mean, and the
 # stage's own hold margin
 export POST_CTS_TCL = $(REL12_DIR)/cts_post.tcl
 export SRAM_CLOCK_OFFSET_PS = 25
 export SRAM_CLOCK_LEVELS = 2
 export SCAN_ORDER_UM_PER_PS = 8
+export SCAN_ORDER_END_BAND_PS = 4
+export PORT_CLOCKS_BAND_PS = 8
+export PORT_CLOCKS_LEVELS = 3
+export PORT_CLOCKS_MAX_SLEW_PS = 45
+export PORT_CLOCKS_ROUNDS = 40
 export CTS_HOLD_SLACK_MARGIN = 10
 
 # Global route: the flow's repair is made in a hook of its own, with hold in

@@ -3,8 +3,9 @@
 # As flow/cts_post.tcl for 1.0, except where the recovery plan changes it
 # (Plan, Timing closure): the scan enable's hold budget counts from the mean
 # clock arrival, as every other port's does; the SRAMs' and register files'
-# clock pins move to earlier taps of the tree (sram_clock.tcl); the chains
-# are ordered on the clock leaves (scan_order.tcl); setup and hold are
+# clock pins move to earlier taps of the tree (sram_clock.tcl); the port
+# registers' leaves are brought near the mean arrival (port_clocks.tcl); the
+# chains are ordered on the clock leaves (scan_order.tcl); setup and hold are
 # repaired in calls of their own, and only hold repair may use the delay
 # cells.
 set ::clock_tree_built 1
@@ -48,6 +49,7 @@ if {[catch {stop_on_unconstrained_endpoints cts} message]} {
 }
 
 source $::env(REL12_DIR)/sram_clock.tcl
+source $::env(REL12_DIR)/port_clocks.tcl
 source $::env(REL12_DIR)/scan_order.tcl
 source $::env(REL12_DIR)/hold_classes.tcl
 estimate_parasitics -placement

@@ -12,7 +12,14 @@
 #   later than the current one costs SCAN_ORDER_UM_PER_PS um for each ps that
 #   it is later, so that links across leaves launch no earlier than they
 #   capture wherever a near leaf allows it;
-# - a synchronizer's first stage stays followed by its own second stage.
+# - a synchronizer's first stage stays followed by its own second stage;
+# - the first and the last flop, which are on the paths of the chain's ports
+#   in shift mode, are clocked within SCAN_ORDER_END_BAND_PS of the mean
+#   arrival at the registers at both loaded corners, where the chain has
+#   such flops: the first is the one nearest the scan_in port buffer, the
+#   last the one nearest the scan_out port buffer. The top's scan budgets
+#   count from that mean, and a chain that ended on whatever flop the walk
+#   reached last put a scan port register 23 ps from it (port skew).
 # Sourced in the clock-tree stage, after the tree is built and the SDC is
 # read, before timing repair. Writes scan_chains.rpt anew.
 
@@ -74,6 +81,65 @@ proc ::scan_order_arrival {inst} {
     error "scan_order: no clock arrival at [$inst getName]/CLK"
   }
   return $value
+}
+
+# Mean late and early arrival at the registers of a clock, macros left out
+proc ::scan_order_means {clock} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  set block [ord::get_db_block]
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    # The timer does not see the SRAMs and register files as macros.
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max eq "" || $max eq "INF" || $min eq "" || $min eq "INF"} continue
+    set late [expr {$late + $max}]
+    set early [expr {$early + $min}]
+    incr count
+  }
+  if {$count == 0} {
+    error "scan_order: no register arrivals of $clock"
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# How far a flop's clock lies from the means, the larger of late and early
+proc ::scan_order_deviation {inst means} {
+  lassign $means mean_late mean_early
+  set pin [get_pins "[$inst getName]/CLK"]
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || $late eq "INF"} {
+    error "scan_order: no clock arrival at [$inst getName]/CLK"
+  }
+  set early [scan_order_arrival $inst]
+  return [expr {max(abs($late - $mean_late), abs($early - $mean_early))}]
+}
+
+# The single-flop unit to end a chain on: within the band of the means, the
+# nearest to a point; with none in the band, the one nearest the means.
+proc ::scan_order_end {units means band point exclude} {
+  lassign $point px py
+  set best ""
+  set best_key ""
+  foreach unit $units {
+    if {[llength $unit] != 1 || $unit eq $exclude} continue
+    set inst [lindex $unit 0]
+    set deviation [scan_order_deviation $inst $means]
+    lassign [scan_order_centre $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    set key [expr {$deviation <= $band ? [list 0 $distance] : [list 1 $deviation]}]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $unit
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    error "scan_order: no single flop to end a chain on"
+  }
+  return $best
 }
 
 # Port buffers: the cell behind scan_in[k] and the one ahead of scan_out[k]
@@ -159,6 +225,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+set end_band $::env(SCAN_ORDER_END_BAND_PS)
+set chain_means {}
+set end_worst 0.0
 set report [open [file join $::env(REPORTS_DIR) scan_chains.rpt] w]
 puts $report "chain domain flops first last"
 set total_before 0.0
@@ -179,6 +248,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
       lappend units [list $inst]
     }
   }
+
+  # First and last flop, near the mean arrival of the chain's clock
+  set domain [expr {$index < 16 ? "clk" : "clk_reg"}]
+  if {![dict exists $chain_means $domain]} {
+    dict set chain_means $domain [scan_order_means $domain]
+  }
+  set means [dict get $chain_means $domain]
+  set first_unit [scan_order_end $units $means $end_band [scan_order_centre $scan_in_buffer] ""]
+  set last_unit [scan_order_end $units $means $end_band [scan_order_centre $out_buffer] $first_unit]
+  set first_deviation [scan_order_deviation [lindex $first_unit 0] $means]
+  set last_deviation [scan_order_deviation [lindex $last_unit 0] $means]
+  set end_worst [expr {max($end_worst, $first_deviation, $last_deviation)}]
+  set units [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $units $first_unit] $last_unit]
 
   # Leaves: the clock net of each unit's first flop
   set leaves {}
@@ -201,11 +283,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     dict set leaf_centre $leaf [list [expr {$sx / $n}] [expr {$sy / $n}]]
   }
 
-  # Walk: from the port buffer, the next leaf by distance and lateness
-  lassign [scan_order_centre $scan_in_buffer] px py
-  set current_arrival ""
+  # Walk: from the first flop, the next leaf by distance and lateness
+  lassign [scan_order_centre [lindex $first_unit 0]] px py
+  set current_arrival [scan_order_arrival [lindex $first_unit 0]]
   set remaining [dict keys $leaves]
-  set new_order {}
+  set new_order [list {*}$first_unit]
   while {[llength $remaining]} {
     set best ""
     set best_cost 0
@@ -244,6 +326,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       lassign [scan_order_centre [lindex $unit end]] px py
     }
   }
+  lappend new_order {*}$last_unit
   if {[llength $new_order] != [llength $order]} {
     error "scan_order: chain $index lost flops"
   }
@@ -327,9 +410,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend pending $input_net
   }
 
-  set domain [expr {$index < 16 ? "clk" : "clk_reg"}]
   puts $report "$index $domain [llength $new_order] [[lindex $new_order 0] getName] [[lindex $new_order end] getName]"
 }
 close $report
+puts [format "scan_order: first and last flops of the chains within %.1f ps of their clock's mean arrival (band %.1f ps)" \
+  $end_worst $end_band]
 puts [format "scan_order: %d chains ordered on the clock leaves; stitch length %.0f um before, %.0f um after; %d buffers that drove only scan inputs removed, %d port buffers added" \
   $chain_count $total_before $total_after $removed $added_port_buffers]
