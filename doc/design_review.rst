@@ -353,3 +353,15 @@ the run record of the recovery gives the figures of the covering runs.
      - The integration notes name the figure to balance to (the mean at the
        registers) and say what the views' clock-tree arcs hold.
      - integration notes, model check
+   * - DR-36
+     - Found by the goals of sign-off on trial 5, not by the review: the
+       plan held the tree's mean to 1.1's but nothing held the port
+       registers to it. The last flop of chains 9 and 10, on a late gated
+       leaf, sat 22.6 ps from the mean at SS in shift mode, and the DRAM
+       request header leaf 17.3 ps at FF, against the goal of 16.3 ps.
+     - serious
+     - The clock-tree stage steps the buffers above the port registers'
+       leaves (size or threshold voltage) until they lie within 8 ps of the
+       mean where a step helps, and each chain begins and ends on a flop
+       within 4 ps of the mean (Plan, Port registers).
+     - 1.2 trial 10, sign-off goals (port skew)

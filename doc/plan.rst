@@ -434,6 +434,37 @@ corner, and the largest offset of a port register from the mean is held to
 latest clock pin, the earliest now being a macro tap; the integration notes
 say which figure to balance to.
 
+Port registers
+^^^^^^^^^^^^^^
+
+The top's port budgets count from the mean, so a register on a port path
+that is clocked away from the mean spends the top's margin. The tree builder
+balances all registers together, and the first 1.2 layout (trial 5 of the
+hold recovery run record) put its port registers up to 22.6 ps from the mean
+in sign-off's figure: the last flop of two chains, on a gated leaf late at
+SS, in shift mode; and in mission mode the DRAM request header leaf, 17.3 ps
+late at FF, and the snoop and response leaves of heads 2 and 3 at the left
+edge, 15.2 ps late at SS. Per leaf, the tree stage's deviation from the mean
+foretold the routed one to about 2 ps (correlation 0.97 over the port
+leaves at SS and at FF).
+
+After the macro taps, the buffers above the leaves of the port registers are
+stepped one size or one threshold voltage at a time (``port_clocks.tcl``).
+The leaf whose port registers lie furthest outside an 8 ps band around the
+mean, late arrival at SS or early arrival at FF, gets each buffer from the
+leaf up three levels tried one step faster (late leaf) or slower (early
+leaf), and the try that lowers the excess most is kept. A threshold step
+keeps the buffer's input load; on the first trial, larger buffers above the
+late leaves at the left edge loaded the branch above and made their siblings
+later, while one LVT buffer there brought the whole group in. Buffers whose
+subtree clocks a macro, and the macro taps, are not touched, so that the
+macro offsets stay.
+
+The scan ports are port paths in shift mode. Each chain now begins on the
+flop nearest its ``scan_in`` buffer and ends on the one nearest its
+``scan_out`` buffer among the flops clocked within 4 ps of the mean at both
+corners (Scan).
+
 Scan
 ~~~~
 
@@ -452,7 +483,8 @@ is clocked later than the current one costs 8 um for each ps that it is later.
 A link across leaves therefore launches no earlier than it captures wherever a
 near leaf allows it, and the links that are still short get repair cells. A
 synchronizer's first stage stays followed by its own second stage, so no
-chain ends on one.
+chain ends on one. The walk starts on the flop chosen as the chain's first,
+and the flop chosen as its last comes after the walk (Port registers).
 
 The stitcher put the port buffer of each ``scan_out`` right after the last
 flop's output, so that buffer also drives the flop's functional loads. When
