@@ -87,8 +87,48 @@ inserts hold cells), the slacks in ps.
      - not run
      - dropped: 3,536 setup ends short before repair as in trial 5, and
        hold at -255 ps after the tree stage
+   * - 7
+     - work tree of 716cb35
+     - port registers' leaves: buffers above them one size larger or
+       smaller (sizes only, 8 ps band); chains begin and end on flops
+       within 4 ps of the mean
+     - 22 buffers resized; port registers within 19.2 ps (late, SS) and
+       9.5 ps (early, FF)
+     -
+     - setup +17.8, hold +7.1 (func, FF)
+     -
+     - not run: the left-edge leaves stayed 19 ps late
+   * - 8
+     - work tree of 716cb35
+     - the mean leaves the SRAM and register-file pins out
+     - 17 buffers resized; 19.1 ps and 9.5 ps
+     -
+     - setup +18.1, hold +6.8
+     -
+     - not run
+   * - 9
+     - work tree of 716cb35
+     - the same, with every try printed
+     - the same as trial 8
+     -
+     - the same
+     -
+     - not run; the log shows why the left-edge leaves stayed (below)
+   * - 10
+     - d504fd2
+     - a threshold-voltage step (RVT, LVT, SLVT) beside the size step
+     - 3 buffers changed (two to LVT, one size); 9.2 ps and 7.5 ps;
+       hold cells 1,207
+     - 82
+     - 3; setup +17.7, hold +5.2
+     - 1,292
+     - whole sign-off run: setup +26.1, hold +2.4, 14,171 um2, 93,918
+       cells, 150.74 mW, clock latency 327.2, skew 37.0, **port skew
+       9.5**
 
-Trial 5 is the layout of release 1.2.
+Trial 10 is the layout of release 1.2. Trials 7 to 9 were routed with the
+whole flow but judged at the tree stage and the ECO stage's report only; for
+them the tree stage's and the ECO stage's figures stand in the columns.
 
 Causes and fixes
 ----------------
@@ -156,15 +196,49 @@ and 5.3 ps on trial 3; the global-route margin of 10 ps (5 ps and the loss of
 trial 3) leaves a few ends to the ECO stage, which pads only those. The ECO
 stage read hold within 0.2 ps of sign-off.
 
-Not met
--------
+Port skew
+---------
 
-The port skew goal (at most 16.3 ps, 1.1's figure) is missed: 22.6 ps on
-trial 5, 28.1 ps on trial 4. The tree stage gives the same skew as 1.0's
-(26.4 ps against 27.5 ps by the tree builder), but the finished layout spreads
-the registers of ``clk`` over 45 to 56 ps at SS, against 33 ps in 1.1. Trial 6
-tested whether the setup repair of the tree stage, which starts from 3,536
-short ends at the ``clk_reg`` flops' scan enables, is the cause, by timing the
-enable's late budget from the clock's edge again; the short ends stayed and
-hold broke, so it was dropped. The cause is not found, and the goal stands in
-the pending list.
+The port skew goal (at most 16.3 ps, 1.1's figure) was missed on trial 5
+(22.6 ps) and trial 4 (28.1 ps). Trial 6 tested whether the setup repair of
+the tree stage, which starts from 3,536 short ends at the ``clk_reg`` flops'
+scan enables, is the cause, by timing the enable's late budget from the
+clock's edge again; the short ends stayed and hold broke, so it was dropped.
+
+Sign-off's clock check of trial 5 named the registers: the figure was the
+last flop of chains 9 and 10 in shift mode, on a gated leaf 22.6 ps late at
+SS, and in mission mode the DRAM request header leaf at FF (17.3 ps) and the
+snoop and response leaves of heads 2 and 3 at the left edge at SS (15.2 ps).
+So the cause was where the port registers sit in the tree, not the spread of
+all registers. Per leaf, the deviation from the mean that the tree stage
+read foretold the routed one to about 2 ps (correlation 0.97 over the port
+leaves, at SS and at FF; timing sessions on the tree stage's and the final
+database of trial 5, not committed).
+
+Trials 7 to 10 act at the tree stage (Plan, Port registers). In trials 7 to
+9 only sizes were stepped: the six left-edge leaves share one branch buffer
+fed over 51 um from the macro tree's leaf, and each larger buffer on that
+branch loaded the net above it, which made the sibling leaves later, so every
+try raised the cost and the leaves stayed 19 ps late. In trial 10 one LVT
+buffer at the top of that branch brought the group in (cost 2,466 to 927),
+and one LVT buffer above the DRAM header leaf with one size step on the leaf
+did the same there. Sign-off then read 9.5 ps (func, SS), 7.5 ps (func, TT),
+8.8 ps (func, FF) and at most 8.4 ps in shift mode.
+
+What trial 10 costs: setup +26.1 ps (trial 5: +30.6; the goal is +23.3), and
+hold at FF +2.4 ps (trial 5: +5.3). The worst hold end is an input port path
+(``dev_req_hdr[24]`` to ``u_device_port.edge_line[22]``), which the ECO stage
+read at +5.2 ps or better: the stage and sign-off differ by 2.8 ps on it,
+where on trial 5 they agreed within 0.2 ps. The port budgets count from a
+reference register near the mean arrival. The flow's written constraints
+carry the one picked when the tree stage read the constraints again, before
+the macro taps and the port-register steps moved the arrivals
+(``u_hold_queue.link_entry[38]``), and the ECO stage picks its own when it
+reads the constraints, before it extracts the wires; sign-off picks its own
+on the final layout (``u_hold_queue.g_entry[11].hdr_q[14]``). In sign-off's
+FF timing the flow's reference arrives 3.0 ps after sign-off's (186.9
+against 183.9 ps), which would make every input hold budget read 3 ps easier
+in the flow and matches the 2.8 ps. The ECO stage does not print which
+register it took, so this is the likely cause, not a proven one. Choosing
+the reference on the extracted layout in the ECO stage is not done in
+release 1.2, and the margin is listed in the release notes.

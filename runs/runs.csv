@@ -34,3 +34,6 @@ rel12-trial-4 (repair pads only short ends; global-route margin 10 ps),2026-12-2
 rel12-trial-5 (macro leaf buffer beside the tree buffer),2026-12-24,56483e5,6_final (timing and layout groups; 1282 hold cells; port skew 22.6 ps),30.6,0,5.3,0,0,14183
 release-1.2 make signoff (fresh clone; 1.0, 1.1, 1.2),2026-12-24,1bebe0c,6_final of all three (1.0 and 1.1 SIGNOFF PASS with records; 1.2 29 passed; goals open: port skew; record missing),30.6,0,5.3,0,0,14183
 release-1.2 --record of 1.2 (main checkout),2026-12-24,1bebe0c,6_final (SIGNOFF OPEN: port skew 22.6 ps; record written),30.6,0,5.3,0,0,14183
+rel12-trial-7 (port registers' leaves: size steps; chain ends at the mean),2026-12-24,716cb35 work tree,5_4_eco (ECO stage report only; port registers within 19.2 ps late at the tree stage),17.8,0,7.1,0,,
+rel12-trial-8 (mean without macro pins),2026-12-24,716cb35 work tree,5_4_eco (ECO stage report only; 19.1 ps late at the tree stage),18.1,0,6.8,0,,
+rel12-trial-10 (threshold-voltage steps as well),2026-12-24,d504fd2,6_final (make rel12-signoff: whole sign-off run; 1292 hold cells; port skew 9.5 ps; rebuilt and the pending row failed as expected),26.1,0,2.4,0,0,14171
