@@ -29,22 +29,25 @@ are those of 1.1, and the abstract in ``views/ackee_dir-rel12/`` equals 1.1's
 byte for byte. The timing models differ in their figures only. ``make
 rel12-handoff-views`` writes them, with the rest of the hand-off files, to
 ``build/handoff-rel12``. The figures below are from the 1.2 layout of commit
-56483e5 (the hold recovery run record, trial 5), and the release notes of
-1.2 list its sign-off figures.
+d504fd2 (the hold recovery run record, trial 10) and its whole sign-off run
+in ``make rel12-signoff``, and the release notes of 1.2 list its sign-off
+figures.
 
 For the top level, three things change:
 
-- The block's registers are spread wider. The largest offset of a port
-  register from the mean insertion delay is 22.6 ps at SS (1.1: 16.3 ps), and
-  the port budgets lose the difference. This misses the goal of 1.2 and stays
-  open.
-- Worst hold slack inside the block at FF is +5.3 ps (1.1: +8.7 ps).
+- The port registers sit closer to the mean insertion delay that the port
+  budgets count from: the largest offset is 9.5 ps (func, SS; 1.1: 16.3 ps),
+  and at most 8.4 ps in shift mode. Two buffers above port leaves are LVT
+  for this (Plan, Port registers).
+- Worst hold slack inside the block at FF is +2.4 ps (1.1: +8.7 ps), on the
+  input path from ``dev_req_hdr[24]``. A flat top timed with this block
+  should leave that much margin at the ``dev_req_hdr`` inputs.
 - The SRAMs and register files are clocked early on purpose, so the timing
   models' clock tree arcs now give the registers' mean early and late
   arrival, not the earliest and latest clock pin (below).
 
 The mean insertion delay, which the top balances to, is unchanged within
-2.3 ps (the 1.2 clock check, at the registers, macros left out):
+4.4 ps (the 1.2 clock check, at the registers, macros left out):
 
 .. list-table:: Mean insertion delay at the ``clk`` registers (ps)
    :header-rows: 1
@@ -55,19 +58,19 @@ The mean insertion delay, which the top balances to, is unchanged within
      - SRAM and register-file clock pins against the mean, 1.2
    * - SS
      - 327.9
-     - 326.3
-     - -67.3 on average, -82.0 to -55.8
+     - 323.5
+     - -65.5 on average, -79.2 to -53.0
    * - TT
      - 236.2
-     - 233.9
-     - -44.9 on average, -54.1 to -34.5
+     - 232.2
+     - -43.8 on average, -52.3 to -34.1
    * - FF
      - 184.0
-     - 182.2
-     - -32.1 on average, -39.0 to -20.5
+     - 181.1
+     - -31.4 on average, -37.6 to -23.4
 
 Sign-off's own figure for the mean (the register nearest it at SS) is
-329.7 ps, against 327.9 ps for 1.1. The 24 macro clock pins are the 16 SRAMs'
+327.2 ps, against 327.9 ps for 1.1. The 24 macro clock pins are the 16 SRAMs'
 ``clk`` and the register files' ``wclk`` and ``rclk``; the sensor's clock is
 unchanged.
 
@@ -76,7 +79,7 @@ rel12-model-check``: each port group, setup and the latest output arrival
 through the SS model, hold and the earliest output arrival through the TT and
 FF models, with ideal clocks at the early and late arrival of the register
 that the budgets count from). Every figure of the models is pessimistic, by
-4.5 to 16.5 ps:
+4.6 to 19.6 ps:
 
 .. list-table:: Models against flat timing, 1.2 (ps, model less flat)
    :header-rows: 1
@@ -89,42 +92,46 @@ that the budgets count from). Every figure of the models is pessimistic, by
      - rsp
      - reg
    * - input setup slack, SS
-     - -14.6
-     - -10.0
-     - -11.9
-     - -10.1
-     - -10.0
-     - -10.7
+     - -13.4
+     - -13.4
+     - -16.4
+     - -13.4
+     - -13.3
+     - -10.4
    * - latest output arrival, SS
-     - +16.5
-     - +16.4
-     - +16.4
-     - +16.5
+     - +19.4
+     - +19.4
+     - +19.6
+     - +19.2
      -
-     - +9.5
+     - +9.3
    * - input hold slack, FF
-     - -5.0
      - -9.0
-     - -7.0
      - -8.9
+     - -7.8
+     - -8.8
      - -9.0
-     - -6.1
-   * - earliest output arrival, FF
      - -6.0
+   * - earliest output arrival, FF
      - -6.2
-     - -6.2
-     - -6.2
+     - -6.3
+     - -6.3
+     - -6.3
      -
-     - -4.5
+     - -4.6
 
 The models give one pair of clock tree arcs for all registers, at their mean,
-while flat timing clocks each port register by its own branch; with the
-registers spread over 45 ps at SS, the port registers late in the spread read
-later in the model. As written by the layout tool, the earliest arc was an
-SRAM tap, 58 ps earlier than in 1.1's SS model, and the models then read up
-to 57 ps optimistic; that is why the 1.2 views move both arcs to the
-registers' mean. The whole table is in the model check's record of 1.2. The scan inputs have no hold check in the
-views, which are of the functional mode.
+while flat timing clocks each port register by its own branch. As written by
+the layout tool, the earliest arc was an SRAM tap, 58 ps earlier than in 1.1's
+SS model, and the models then read up to 57 ps optimistic; that is why the
+1.2 views move both arcs to the registers' mean. On the layout of trial 5 the
+models were 4.5 to 16.5 ps pessimistic; on this one the latest output arrival
+at SS reads up to 19.6 ps late, which is not analysed further. Through the FF
+model the ``dev`` and ``rsp`` inputs read a hold slack of -1.8 and -0.7 ps,
+where flat timing reads +6.0 and +8.2 ps: a top timed with the views sees
+them short by that much, pessimistically. The whole table is in the model
+check's record of 1.2. The scan inputs have no hold check in the views,
+which are of the functional mode.
 
 The scan chains keep their flops, domains and pins, and are ordered anew on
 the clock leaves. Their ends change:
@@ -140,88 +147,88 @@ the clock leaves. Their ends change:
    * - 0
      - ``clk``
      - 1,124
-     - ``g_bank[0].u_bank.write_row[17]$_DFF_P_``
-     - ``u_bank_dispatch.payload[181]$_DFFE_PP_``
+     - ``g_bank[1].u_bank.write_row[115]$_DFF_P_``
+     - ``g_bank[0].u_bank.barrier[22]$_DFF_P_``
    * - 1
      - ``clk``
      - 1,124
-     - ``g_bank[0].u_bank.dev_result[10]$_DFF_P_``
-     - ``g_bank[3].u_bank.host_result[9]$_DFF_P_``
+     - ``g_bank[0].u_bank.s4[37]$_DFF_P_``
+     - ``g_bank[5].u_bank.write_row[104]$_DFF_P_``
    * - 2
      - ``clk``
      - 1,124
-     - ``g_bank[4].u_bank.write_row[1]$_DFF_P_``
-     - ``g_bank[5].u_bank.barrier_late[23]$_DFF_P_``
+     - ``g_bank[5].u_bank.write_row[102]$_DFF_P_``
+     - ``g_bank[4].u_bank.write_row[91]$_DFF_P_``
    * - 3
      - ``clk``
      - 1,123
-     - ``g_head[0].u_recall_table.rsp_word[0]$_DFF_P_``
-     - ``g_bank[9].u_bank.write_row[100]$_DFF_P_``
+     - ``g_bank[4].u_bank.write_row[106]$_DFF_P_``
+     - ``u_hold_queue.link_index[22]$_DFFE_PP_``
    * - 4
      - ``clk``
      - 1,124
-     - ``g_head[0].u_snoop_queue.snp_msg[0]$_DFFE_PP_``
-     - ``g_head[0].u_snoop_queue.snp_msg[56]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.snp_msg[25]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.snp_msg[35]$_DFFE_PP_``
    * - 5
      - ``clk``
      - 1,124
-     - ``g_head[0].u_snoop_queue.snp_msg[43]$_DFFE_PP_``
-     - ``g_head[0].u_snoop_queue.snp_msg[68]$_DFFE_PP_``
+     - ``g_head[0].u_snoop_queue.snp_msg[45]$_DFFE_PP_``
+     - ``u_hold_queue.age[49]$_DFFE_PP_``
    * - 6
      - ``clk``
      - 1,123
-     - ``g_head[1].u_recall_table.rsp_word[1]$_DFF_P_``
-     - ``g_bank[9].u_bank.s4[19]$_DFF_P_``
+     - ``g_head[1].u_recall_table.rsp_word[13]$_DFF_P_``
+     - ``g_head[1].u_snoop_queue.snp_msg[3]$_DFFE_PP_``
    * - 7
      - ``clk``
      - 1,124
-     - ``g_head[1].u_snoop_queue.snp_msg[16]$_DFFE_PP_``
-     - ``g_head[0].u_snoop_queue.words[5]$_DFF_P_``
+     - ``g_head[1].u_snoop_queue.stage_word[1][4]$_DFF_P_``
+     - ``g_head[3].u_recall_table.resv_map[1]$_DFFE_PP_``
    * - 8
      - ``clk``
      - 1,124
-     - ``g_head[1].u_snoop_queue.snp_msg[66]$_DFFE_PP_``
-     - ``g_head[0].u_snoop_queue.stage_word[2][38]$_DFFE_PP_``
+     - ``g_head[3].u_recall_table.resv_map[2]$_DFFE_PP_``
+     - ``g_head[1].u_snoop_queue.stage_word[1][10]$_DFF_P_``
    * - 9
      - ``clk``
      - 1,123
-     - ``g_head[0].u_snoop_queue.stage_word[0][32]$_DFF_P_``
-     - ``g_head[3].u_recall_table.g_entry[3].line_q[7]$_DFF_P_``
+     - ``g_head[3].u_recall_table.g_entry[5].line_q[0]$_DFF_P_``
+     - ``g_head[3].u_recall_table.g_entry[5].line_q[3]$_DFF_P_``
    * - 10
      - ``clk``
      - 1,124
-     - ``g_head[2].u_recall_table.rsp_word[15]$_DFF_P_``
-     - ``g_head[3].u_recall_table.g_entry[3].line_q[8]$_DFF_P_``
+     - ``g_head[3].u_recall_table.g_entry[5].line_q[12]$_DFF_P_``
+     - ``g_head[3].u_recall_table.g_entry[1].line_q[12]$_DFF_P_``
    * - 11
      - ``clk``
      - 1,124
-     - ``g_head[2].u_snoop_queue.snp_msg[46]$_DFFE_PP_``
-     - ``u_hold_queue.g_entry[7].hdr_q[68]$_DFF_P_``
+     - ``g_head[2].u_snoop_queue.snp_msg[48]$_DFFE_PP_``
+     - ``g_head[2].u_snoop_queue.snp_msg[45]$_DFFE_PP_``
    * - 12
      - ``clk``
      - 1,123
-     - ``g_head[3].u_recall_table.rsp_word[1]$_DFF_P_``
-     - ``u_device_port.edge_tag[0]$_DFF_P_``
+     - ``g_head[3].u_recall_table.rsp_word[3]$_DFF_P_``
+     - ``g_head[2].u_snoop_queue.snp_msg[65]$_DFFE_PP_``
    * - 13
      - ``clk``
      - 1,124
      - ``g_head[3].u_snoop_queue.snp_msg[14]$_DFFE_PP_``
-     - ``u_hold_queue.g_entry[1].hdr_q[56]$_DFF_P_``
+     - ``g_head[3].u_snoop_queue.snp_msg[13]$_DFFE_PP_``
    * - 14
      - ``clk``
      - 1,124
      - ``g_head[3].u_snoop_queue.snp_msg[70]$_DFFE_PP_``
-     - ``g_head[3].u_snoop_queue.snp_msg[56]$_DFFE_PP_``
+     - ``g_head[3].u_snoop_queue.snp_msg[65]$_DFFE_PP_``
    * - 15
      - ``clk``
      - 1,123
-     - ``g_bank[10].u_bank.write_row[60]$_DFF_P_``
-     - ``g_bank[15].u_bank.write_row[17]$_DFF_P_``
+     - ``g_bank[12].u_bank.write_row[31]$_DFF_P_``
+     - ``u_core_regs.snap_data[12]$_DFFE_PP_``
    * - 16
      - ``clk_reg``
      - 73
      - ``u_reg_block.reg_rdata[31]$_DFF_P_``
-     - ``u_reg_block.u_cfg_ack_sync.data_out$_DFF_P_``
+     - ``u_reg_block.snap_req$_DFFE_PP_``
 
 Release 1.1
 -----------

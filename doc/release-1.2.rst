@@ -9,7 +9,7 @@ is the same file, so integration can drop 1.2 in place of 1.1. The 1.0 and 1.1
 layouts are built as before.
 
 The plan of the recovery is in the plan document (Layout of release 1.2), its
-review in the design review (DR-29 to DR-35), the trials in the hold recovery
+review in the design review (DR-29 to DR-36), the trials in the hold recovery
 run record, and what changes for the top level in the integration notes
 (Release 1.2).
 
@@ -26,9 +26,15 @@ What changed
      - the 24 clock pins of the SRAMs and register files taken from earlier
        nets of their branch, 20 to 39 ps before the registers' mean at FF
      - ``flow/rel12/sram_clock.tcl``
+   * - Port registers
+     - the buffers above the leaves of port registers stepped in size or
+       threshold voltage until those registers lie near the mean arrival
+       (three buffers, two of them now LVT)
+     - ``flow/rel12/port_clocks.tcl``
    * - Scan
      - the 17 chains ordered on the clock leaves once the tree exists, same
-       flops, domains and pins; each ``scan_out`` gets a buffer of its own
+       flops, domains and pins, each beginning and ending on a flop clocked
+       within 4 ps of the mean; each ``scan_out`` gets a buffer of its own
      - ``flow/rel12/scan_order.tcl``
    * - Timing closure
      - delay cells for hold repair only, repair in calls of its own at the
@@ -66,86 +72,103 @@ Hold cells by class, from the final netlists (``make hold-classes``):
      - 1.2
    * - only on scan links
      - 3,835
-     - 274
+     - 261
    * - on nets to SRAM write data that also reach flop D pins
      - 3,135
-     - 20
+     - 16
    * - only on SRAM or register-file data and address nets
      - 1,467
-     - 708
+     - 750
    * - only on paths to flop D pins
      - 426
-     - 253
+     - 234
    * - on scan enables, and the rest
      - 568
-     - 27
+     - 25
    * - all
      - 9,431 (787.1 um2)
-     - 1,282 (86.4 um2)
+     - 1,286 (87.3 um2)
 
 The recovery plan's table of 1.0 (3,091 and 1,511 in the second and third
 rows) came from another reading of the same netlist; the script's rule puts
 44 cells the other way, and its output gives the rule.
 
 Sign-off figures (1.1: the whole run of commit 956f860; 1.2: the whole run in
-make signoff from a fresh clone of commit 1bebe0c, repeated with --record):
+make rel12-signoff of commit d504fd2, repeated with --record and --release
+after the views were taken; trial 5, the first 1.2 layout, for comparison):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.1
+     - 1.2, trial 5
      - 1.2
      - Goal of 1.2
    * - cells placed
      - 102,896
      - 93,914
+     - 93,918
      - at most 98,500
    * - cells inserted by hold repair, every stage
      - 9,451 in 1.0, and 1 in the ECO
      - 1,282
+     - 1,292
      - at most 4,000
    * - cell area
      - 14,996 um2
      - 14,183 um2
+     - 14,171 um2
      - at most 14,600 um2
    * - power (SS, workload)
      - 151.87 mW
      - 151.08 mW
+     - 150.74 mW
      - at most 151.872 mW
    * - worst setup slack (SS)
      - +23.3 ps
      - +30.6 ps
+     - +26.1 ps
      - at least +23.3 ps
    * - worst hold slack (FF)
      - +8.7 ps
      - +5.3 ps
+     - +2.4 ps
      - at least 0
    * - clock latency (SS)
      - 327.9 ps
      - 329.7 ps
+     - 327.2 ps
      - 317.9 to 337.9 ps
    * - clock skew
      - 31.3 ps
      - 45.3 ps
+     - 37.0 ps
      - no goal
-   * - port register offset from the mean (SS)
+   * - port register offset from the mean
      - 16.3 ps
      - 22.6 ps
-     - at most 16.3 ps, missed
+     - 9.5 ps
+     - at most 16.3 ps
    * - wire length
      - 922,879 um
      - 917,692 um
+     - 916,150 um
      - no goal
 
 Open
 ----
 
-- The port skew goal is missed (22.6 ps against 16.3 ps). The tree stage
-  builds a tree as even as 1.0's, but the finished layout spreads the
-  registers over 45 ps (1.1: 31 ps), and the cause is not found; the goal is
-  in the pending list, so sign-off of 1.2 is open (SIGNOFF OPEN, 29 checks
-  passed) and a release run cannot pass.
-- Hold inside the block at FF is +5.3 ps, against +8.7 ps in 1.1, and the
-  sensor's ``sel`` hold at FF +24.5 ps, against +72.2 ps.
-- The timing models are pessimistic by up to 16.5 ps against flat timing.
+- Hold inside the block at FF is +2.4 ps (1.1: +8.7 ps; trial 5: +5.3 ps),
+  on the input path from ``dev_req_hdr[24]``, which the ECO stage read at
+  +5.2 ps or better. The likely cause is the reference register of the port
+  budgets: the flow's arrives 3.0 ps after sign-off's at FF (hold recovery
+  run record, Port skew); choosing it on the extracted layout in the ECO
+  stage is not done. The sensor's ``sel`` hold at FF is +36.6 ps, against +72.2 ps
+  in 1.1.
+- Setup slack is +26.1 ps, 2.8 ps above its goal; trial 5 had +30.6 ps
+  before the port registers were brought to the mean.
+- The timing models are pessimistic by up to 19.6 ps against flat timing,
+  and through the FF model two input groups read a hold slack just under 0
+  (-1.8 ps at ``dev``, -0.7 ps at ``rsp``) where flat timing reads +6.0 and
+  +8.2 ps.
