@@ -43,16 +43,16 @@ ackee_dir-rel12,bench_host_rate_pct,99.4
 ackee_dir-rel12,bench_latency_cycles,7
 ackee_dir-rel12,bench_window_from_ns,694
 ackee_dir-rel12,bench_window_to_ns,3694
-ackee_dir-rel12,cell_area_um2,14183.5
+ackee_dir-rel12,cell_area_um2,14170.7
 ackee_dir-rel12,core_area_um2,67835
 ackee_dir-rel12,die_area_um2,69490.7
 ackee_dir-rel12,excepted_endpoints,5488
 ackee_dir-rel12,exceptions,25
-ackee_dir-rel12,hold_slack_ns,0.005264
+ackee_dir-rel12,hold_slack_ns,0.002427
 ackee_dir-rel12,max_delays_ns,16
 ackee_dir-rel12,period_ns,1
-ackee_dir-rel12,power_mw,151.08
-ackee_dir-rel12,setup_slack_ns,0.030575
+ackee_dir-rel12,power_mw,150.737
+ackee_dir-rel12,setup_slack_ns,0.026075
 ackee_dir-rel12,synth_cells,82665
 ackee_dir-rel12,timed_endpoints,77932
-ackee_dir-rel12,wire_length_um,917692
+ackee_dir-rel12,wire_length_um,916155
