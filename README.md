@@ -17,7 +17,7 @@ hold repair took in the first closure.
 
 ![Routed slice](doc/ackee_dir.png)
 
-The routed design of release 1.2 (commit 56483e5), drawn by `make
+The routed design of release 1.2 (commit d504fd2), drawn by `make
 rel12-picture` without the power grid or the wires. Registers are coloured by the unit in their names, and the
 other cells by the unit of the nearest register in the netlist. Black marks
 are clock buffers. The ticks along the edges are the pins, grouped by
@@ -26,9 +26,9 @@ interface, and the dashed box is the sensor's 5 um halo.
 ## Targets
 
 Figures are those of release 1.2. They come from the whole sign-off run of
-`signoff/ackee_dir-rel12.toml` in `make signoff` from a fresh clone of commit
-1bebe0c (the layout of commit 56483e5, rebuilt to the same views byte for byte) and from the own
-checks in the same run. Excerpts are in `runs/signoff/`, and the figures in
+`signoff/ackee_dir-rel12.toml` in `make rel12-signoff` at commit d504fd2 and
+from the own checks in the same run; the `--record` and `--release` runs
+that followed on the same layout are in Status. Excerpts are in `runs/signoff/`, and the figures in
 `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) for setup and at SS, TT
 and FF for hold, with extracted parasitics, 5% OCV, 10% on the typical-only
 SRAMs and the specification's uncertainty. Every figure that involves the
@@ -36,92 +36,100 @@ SRAMs or their power is an estimate.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | worst setup slack +30.6 ps (func, SS; 1.1: +23.3 ps, goal at least that) | met |
-| Hold | met at every corner | worst +5.3 ps (func and shift, FF; 1.1: +8.7 ps) | met |
+| Core clock | 1.0 GHz at SS | worst setup slack +26.1 ps (func, SS; 1.1: +23.3 ps, goal at least that) | met |
+| Hold | met at every corner | worst +2.4 ps (func, FF, input `dev_req_hdr[24]`; 1.1: +8.7 ps) | met, thin (Status) |
 | Host acceptance, sustained workload | at least 99% | 99.4% (`bench_host_rate_pct`) | met |
 | Device-read acceptance | at least 99% | 99.2% (`bench_dev_rate_pct`) | met |
 | Latency, host request to DRAM side | at most 8 cycles | 7 (`bench_latency_cycles`) | met |
-| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 82,665 synthesized at depth 8 (RTL of 1.1); 93,914 placed in 1.2 (goal at most 98,500; 1.1: 102,896) | depth set to 8 |
-| Hold repair cells, every stage | at most 4,000 (1.2 goal) | 1,282 (1,175 at the tree stage, 103 at global route, 4 in the ECO stage; 1.0: 9,451), 86.4 um2 | met |
-| Cell area | at most 14,600 um2 (1.2 goal) | 14,183 um2 (1.1: 14,996) | met |
+| Cells | about 50,000, nearest at some `RECALL_DEPTH` 8 to 24 | 82,665 synthesized at depth 8 (RTL of 1.1); 93,918 placed in 1.2 (goal at most 98,500; 1.1: 102,896) | depth set to 8 |
+| Hold repair cells, every stage | at most 4,000 (1.2 goal) | 1,292 (1,207 at the tree stage, 82 at global route, 3 in the ECO stage; 1.0: 9,451), 87.3 um2 | met |
+| Cell area | at most 14,600 um2 (1.2 goal) | 14,171 um2 (1.1: 14,996) | met |
 | Outline | 2:1, from 52% starting utilization, frozen with the RTL | die 186.401 x 372.802 um (69,490.7 um2), and 1.1's ports, pins, pin order and outline kept (frozen check) | met |
-| Static IR drop | at most 3% a rail | 2.00% (12.6 mV) on VDD, 2.04% (12.8 mV) on VSS | met |
+| Static IR drop | at most 3% a rail | 1.74% (11.0 mV) on VDD, 2.04% (12.9 mV) on VSS | met |
 | IR drop at the sensor's pins | at most 1% (6.3 mV at SS) | 0.87 mV on VDD, 0.71 mV on VSS at the worst of the 12 M5 pin shapes (own check and `runs/sensor-ir-rel12.txt`) | met |
-| Sensor interface timing | met | read path +5,436 ps setup at SS; `sel` hold +24.5 ps at FF (1.1: +72.2 ps); every pin at SS, TT and FF in `runs/sensor-timing-rel12.txt` | met |
-| Clock trees | skew bounded; mean insertion within 10 ps of 1.1 | `clk` skew 56.4 ps over the registers (own check, bar 80); mean insertion 326.3, 233.9 and 182.2 ps at SS, TT and FF (1.1: 327.9, 236.2, 184.0); sign-off's clock latency 329.7 ps (goal 317.9 to 337.9) | met |
-| Macro clock offset | 1.2 clock check | SRAM and register-file clocks 67.3, 44.9 and 32.1 ps before the registers' mean at SS, TT and FF, within the 1.2 clock check's targets | met |
-| Port register offset from the mean | at most 16.3 ps (1.2 goal, 1.1's figure) | 22.6 ps at SS | **missed**, pending |
-| SLVT share | at most 35% of cells | 6.8% by count, 4.3% by area | met |
+| Sensor interface timing | met | read path +5,417 ps setup at SS; `sel` hold +36.6 ps at FF (1.1: +72.2 ps); every pin at SS, TT and FF in `runs/sensor-timing-rel12.txt` | met |
+| Clock trees | skew bounded; mean insertion within 10 ps of 1.1 | `clk` skew 48.5 ps over the registers (own check, bar 80); mean insertion 323.5, 232.2 and 181.1 ps at SS, TT and FF (1.1: 327.9, 236.2, 184.0); sign-off's clock latency 327.2 ps (goal 317.9 to 337.9) and skew 37.0 ps | met |
+| Macro clock offset | 1.2 clock check | SRAM and register-file clocks 65.5, 43.8 and 31.4 ps before the registers' mean at SS, TT and FF, within the 1.2 clock check's targets | met |
+| Port register offset from the mean | at most 16.3 ps (1.2 goal, 1.1's figure) | 9.5 ps (func, SS); 7.5 at TT, 8.8 at FF, at most 8.4 in shift mode | met |
+| SLVT share | at most 35% of cells | 4.1% by count, 2.5% by area | met |
 | Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the routed DEF and in the abstract | met |
-| Power at SS, workload window | at most 151.872 mW (1.2 goal) | 151.08 mW, of which 120.5 mW macro budgets and Liberty power | met |
-| Routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers (72,528 markers in 14 rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins, since the kit has no LVS deck | met |
+| Power at SS, workload window | at most 151.872 mW (1.2 goal) | 150.74 mW, of which 120.5 mW macro budgets and Liberty power | met |
+| Routing, DRC, LVS | clean | 0 router violations; 0 judged DRC markers (73,410 markers in 15 rules that stock blocks also break are not judged; the deck ran on 145 of 722 windows); LVS by tracing the GDS's metal to the cells' pins, since the kit has no LVS deck | met |
 | Antenna | clean | sign-off's check is not applicable, since the kit has no antenna rules | not judged by sign-off |
 | Equivalence (layout to synthesis and to RTL) | proved | the 1.2 layout proved against its synthesis; the placed 1.2 netlist proved against the 1.1 RTL in CI, scan held off | met |
-| Hand-off views | equal to a fresh build; models not optimistic | the 1.2 abstract (1.1's, byte for byte) and SS, TT and FF models equal the rebuilt ones; the models read 4.5 to 16.5 ps pessimistic against flat timing (`make rel12-model-check`) | met |
+| Hand-off views | equal to a fresh build; models not optimistic | the 1.2 abstract (1.1's, byte for byte) and SS, TT and FF models equal the rebuilt ones; the models read 4.6 to 19.6 ps pessimistic against flat timing (`make rel12-model-check`) | met |
 | Scan | every chain shifts; 17 chains, balanced | 17 chains (16 of 1,123 to 1,124 flops on `clk`, 73 on `clk_reg`) pass the shift run on the 1.2 netlist and equal the committed chain table | met |
 | Reset | no control output unknown after reset | 10 control outputs known for 600 cycles from an all-X start, RTL of 1.1 | met |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.85% and 99.34%; 30 of 30 and 20 of 20 (RTL of 1.1) | met |
-| Sign-off | SIGNOFF PASS | 1.0 and 1.1: SIGNOFF PASS with their records; 1.2: 29 checks passed, goals open (port skew), record written by the run below | open |
+| Sign-off | SIGNOFF PASS | 1.0 and 1.1: SIGNOFF PASS with their records; 1.2: SIGNOFF PASS with `--record`, then with `--release` (31 passed, record 21 of 21, goals 12 of 12) | met |
 
 ## Status
 
 This is **release 1.2** (`doc/release-1.2.rst`). Releases 1.0 and 1.1 stay
 signed off, and `make signoff` still rebuilds both with their records. 1.2 is
 a new layout of the 1.1 RTL in the flow variant `rel12` (`flow/rel12/`): the
-SRAM and register-file clocks come from earlier taps of the tree, the scan
-chains are ordered on the clock leaves once the tree exists, and hold repair
-uses the kit's delay cells and pads only the ends under its margin, with
-margins from the trials (plan document, Layout of release 1.2; the hold
-recovery run record). Hold repair cells fell from 9,451 to 1,282, the cell
-area from 14,996 to 14,183 um2, and setup slack rose from +23.3 to +30.6 ps.
+SRAM and register-file clocks come from earlier taps of the tree, the buffers
+above the port registers' leaves are stepped until those registers sit near
+the mean arrival, the scan chains are ordered on the clock leaves once the
+tree exists and begin and end on flops at the mean, and hold repair uses the
+kit's delay cells and pads only the ends under its margin, with margins from
+the trials (plan document, Layout of release 1.2; the hold recovery run
+record). Hold repair cells fell from 9,451 to 1,292, the cell area from
+14,996 to 14,171 um2, setup slack rose from +23.3 to +26.1 ps, and the port
+registers lie within 9.5 ps of the mean (1.1: 16.3 ps).
 
-* From a fresh clone of commit 1bebe0c with an empty HOME, `make signoff`
-  (86 minutes) rebuilt 1.0, 1.1 and 1.2. 1.0 and 1.1 gave SIGNOFF PASS (30 and
-  31 checks passed, records 21 of 21, 1.1's frozen table, goals and rebuilt
-  views passed) with every own check. 1.2 passed 29 checks and every own check
-  with its bad case (the 1.2 clock check, chain table, hold-cell count, model
-  check, scan shift, reset run, floorplan, SLVT, sensor drop, M7 tracks,
-  utilization, shared clock check), and its goals held all but the port skew;
-  its record check failed because `runs/signoff.csv` had no row for it yet, so
-  make signoff exited 2. Excerpts are in `runs/signoff/release-1.2_1bebe0c.txt`.
-  No make warning about an overridden recipe was printed.
-* `signoff run signoff/ackee_dir-rel12.toml --record` on the same layout then
-  gave **SIGNOFF OPEN** (29 passed, goals open on the port skew alone) and
-  wrote 1.2's rows into `runs/signoff.csv`, so the next `make signoff` judges
-  1.2's record.
-* `signoff run signoff/ackee_dir-rel12.toml --release` was not run to a pass:
-  the release bars allow nothing open, and the port skew goal is open.
-* CI (`make test`) passed on a fresh clone of commit 1bebe0c in 10 minutes 43 s.
-* Commits after 1bebe0c add run records, documents and the report target
-  `make hold-classes`; none changes a flow script, a constraint or the RTL.
+* `make rel12-signoff` at commit d504fd2 (32 minutes) rebuilt the 1.2 layout
+  and its views and ran the whole sign-off run and every own check with its
+  bad case (the 1.2 clock check, chain table, hold-cell count, model check,
+  scan shift, reset run, floorplan, SLVT, sensor drop, M7 tracks,
+  utilization, shared clock check): all own checks passed, and sign-off
+  passed 29 checks and every goal, and failed only where it had to: the
+  committed timing models were still trial 5's (`rebuilt`), and the pending
+  row of the port skew had nothing under it (`goals`). Commit 5d43e50 takes
+  the new views and empties `signoff/pending`. Excerpts are in
+  `runs/signoff/release-1.2_d504fd2.txt`.
+* `signoff run signoff/ackee_dir-rel12.toml --record` on that layout with the
+  views of 5d43e50 gave **SIGNOFF PASS** (30 passed; 19 figures written to
+  `runs/signoff.csv`, commit 3450b79), and then `signoff run
+  signoff/ackee_dir-rel12.toml --release` gave **SIGNOFF PASS** (31 passed,
+  record 21 of 21, goals 12 of 12; 25 minutes). Both are in the same excerpt
+  file.
+* CI (`make test`) passed on a fresh clone of commit 3450b79 with an empty
+  HOME in 13 minutes.
+* `make signoff` from a fresh clone was last run on commit 1bebe0c (86
+  minutes; 1.0 and 1.1 SIGNOFF PASS with records 21 of 21). The commits since
+  change only the 1.2 variant's tree stage (`flow/rel12/`), the 1.2 views,
+  records and documents, so 1.0's and 1.1's builds are as they were; it was
+  not run again from a fresh clone this time.
 
 What is closed: the recovery plan and its review (DR-29 to DR-35, three of
-them serious, fixed in the plan and the variant), the 1.2 flow variant and
-its trials, the 1.2 configuration and its goals but one, the 1.2 clock check,
-chain table, hold-cell count and model check with their bad cases, the views
-and integration notes of 1.2, and everything that 1.0 and 1.1 closed.
+them serious, fixed in the plan and the variant), DR-36 (the port registers,
+found by sign-off's goals), the 1.2 flow variant and its trials, the 1.2
+configuration and every goal, the 1.2 clock check, chain table, hold-cell
+count and model check with their bad cases, the views and integration notes
+of 1.2, and everything that 1.0 and 1.1 closed.
 
 What is open or not judged:
 
-* The port skew goal of 1.2 is missed: the port registers sit up to 22.6 ps
-  from the mean insertion delay at SS (1.1: 16.3 ps). The finished layout
-  spreads the `clk` registers over 45 ps (1.1: 31 ps) though the tree stage
-  builds them as evenly as 1.0's, and the cause is not found (run record,
-  Not met). The row is in `signoff/pending`, so sign-off of 1.2 is open and
-  its release run fails on it.
-* Hold inside the block at FF is +5.3 ps, against +8.7 ps in 1.1.
+* Hold inside the block at FF is +2.4 ps (1.1: +8.7 ps), on an input path
+  from `dev_req_hdr[24]`. The layout flow read it at +5.2 ps or better; the
+  likely cause is that the flow's reference register for the port budgets
+  arrives 3.0 ps after sign-off's at FF (run record, Port skew). Choosing it
+  on the extracted layout in the ECO stage is not done.
+* The timing models read 4.6 to 19.6 ps pessimistic against flat timing,
+  and through the FF model the `dev` and `rsp` inputs read -1.8 and -0.7 ps
+  of hold where flat timing reads +6.0 and +8.2 ps. They carry one pair of
+  clock tree arcs at the registers' mean and no scan input hold, and the
+  model check compares the worst figure of each port group only. The 1.1
+  views' latest output arrival of seven `snp*_msg` bits, which share a
+  buffer with a `scan_out` port, reads about 300 ps late (pessimistic; found
+  by the model check, not mended, since 1.1's views are released).
 * The SRAMs are the kit's stand-ins with a typical view only, and their power
   and the sensor's are budgets, so timing through them, power and IR drop are
   estimates.
 * Sign-off's antenna check has nothing to judge in this kit.
 * The scan shift and reset runs are zero-delay, and the scan netlist is
   simulated with RVT models for every flavour.
-* The timing models carry one pair of clock tree arcs at the registers' mean
-  and no scan input hold, and the model check compares the worst figure of
-  each port group only. The 1.1 views' latest output arrival of seven
-  `snp*_msg` bits, which share a buffer with a `scan_out` port, reads about
-  300 ps late (pessimistic; found by the model check, not mended, since 1.1's
-  views are released).
 * Items of 1.1 that stand: the rerouted-nets allowance of the ECO, the bench's
   view of `ERR_CLEAR` through the counters, and the times of that section at
   the clock ratio of service.
@@ -149,7 +157,7 @@ What is open or not judged:
 ## Running it
 
 `make test` is the test command, and what CI runs (`.ci/run` installs its
-packages and calls it; 10 minutes 43 s from a fresh clone of commit 1bebe0c with an empty HOME, with the 1.2 placed design at -40.1 ps worst setup slack before the tree). It runs the sign-off command's lock, design,
+packages and calls it; 13 minutes from a fresh clone of commit 3450b79 with an empty HOME, with the 1.2 placed design at -40.1 ps worst setup slack before the tree). It runs the sign-off command's lock, design,
 bench, coverage and mutant checks for release 1.0 and again for the patched
 copy of 1.1 (`make eco-function`), the four-state reset run and its bad case,
 the 1.2 flow from the synthesis of the 1.1 RTL through global placement
