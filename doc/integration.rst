@@ -134,7 +134,10 @@ check's record of 1.2. The scan inputs have no hold check in the views,
 which are of the functional mode.
 
 The scan chains keep their flops, domains and pins, and are ordered anew on
-the clock leaves. Their ends change:
+the clock leaves. Their ends change: each chain begins and ends on a flop
+clocked within 4 ps of the mean arrival at both corners of the layout flow,
+so that the scan ports' budgets count from a register at the mean (in
+sign-off, at most 8.4 ps from it in shift mode):
 
 .. list-table:: Scan chains of 1.2, as the floorplan check holds them
    :header-rows: 1
