@@ -17,7 +17,7 @@ REL12_HANDOFF := HANDOFF_DB=$(REL12_RESULTS)/6_final.odb HANDOFF_DEF=$(REL12_RES
   HANDOFF_NETLIST=$(REL12_RESULTS)/6_final.v HANDOFF_GDS=$(REL12_RESULTS)/6_final.gds \
   HANDOFF_DIR=build/handoff-rel12 COMMITTED_VIEWS=views/$(REL12_NAME) HANDOFF_TREE_ARCS=mean
 
-.PHONY: rel12-frozen-reference rel12-layout rel12-place rel12-ci rel12-signoff rel12-own-checks rel12-scan-shift rel12-check-floorplan \
+.PHONY: rel12-references rel12-layout rel12-place rel12-ci rel12-signoff rel12-own-checks rel12-scan-shift rel12-check-floorplan \
   rel12-checks rel12-model-check rel12-model-check-selftest rel12-handoff-views rel12-handoff-update rel12-picture rel12-timing-excerpt \
   rel12-sensor-reports rel12-record-sensor-reports
 
@@ -35,7 +35,7 @@ rel12-ci: eco-synth
 	$(REL12_FLOW) equivalence early check-floorplan
 
 # Every part runs even when an earlier one fails; the target fails if any did.
-rel12-signoff: rel12-layout rel12-frozen-reference
+rel12-signoff: rel12-layout rel12-references
 	@failed=""; \
 	$(MAKE) --no-print-directory rel12-handoff-views || failed="$$failed handoff"; \
 	signoff run $(REL12_CONFIG) --out $(REL12_SIGNOFF_RUN) || failed="$$failed signoff"; \
@@ -45,11 +45,14 @@ rel12-signoff: rel12-layout rel12-frozen-reference
 	if [ -n "$$failed" ]; then echo "make rel12-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make rel12-signoff: the 1.2 views, its sign-off run and every own check passed"
 
-# The frozen table of 1.2 compares its layout with 1.1's final DEF
-# (signoff/ackee_dir-rel12.toml). make signoff builds 1.1 before 1.2; make
-# rel12-signoff alone, from a clean checkout, builds 1.0 and 1.1 here.
-rel12-frozen-reference: final
+# What the 1.2 run compares against from the earlier releases: 1.1's final
+# DEF (the frozen table of signoff/ackee_dir-rel12.toml), 1.0's placement
+# (the bad cases of the chain table and scan checks) and 1.1's parasitics
+# (the bad case of the 1.2 clock check). make signoff builds 1.0 and 1.1
+# before 1.2; make rel12-signoff alone, from a clean checkout, builds them here.
+rel12-references: final
 	@$(MAKE) --no-print-directory eco-layout
+	@test -f $(REL12_CLOCK_BAD_SPEF_DIR)/$(DESIGN_NAME)_SS.spef || $(MAKE) --no-print-directory eco-handoff-views
 
 # Own checks on the 1.2 layout
 # The RTL is 1.1's, so the reset run is the ECO's. The floorplan check reads
