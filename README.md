@@ -96,11 +96,22 @@ registers lie within 9.5 ps of the mean (1.1: 16.3 ps).
   file.
 * CI (`make test`) passed on a fresh clone of commit 3450b79 with an empty
   HOME in 13 minutes.
+* `make rel12-signoff` alone from a fresh clone of commit 470595b with an
+  empty HOME (33 minutes) rebuilt the 1.2 layout with views equal to the
+  committed ones (`rebuilt` passed), record 21 of 21, goals 12 of 12 and 30
+  checks passed, and every own check passed on the 1.2 layout. The `frozen`
+  check could not run, since 1.1's final DEF had not been built, and the bad
+  cases of four own checks lacked 1.0's placement and 1.1's parasitics:
+  `make signoff` builds those first, `make rel12-signoff` alone did not. It
+  now builds them (`make rel12-references`, commits c8dd940 and 96a3a1d). In
+  the same clone, after `make rel12-references`, the four bad cases were
+  rejected as they must be and `signoff run ... --only frozen` passed (4 of
+  4). The whole target was not run again from a fresh clone.
 * `make signoff` from a fresh clone was last run on commit 1bebe0c (86
   minutes; 1.0 and 1.1 SIGNOFF PASS with records 21 of 21). The commits since
-  change only the 1.2 variant's tree stage (`flow/rel12/`), the 1.2 views,
-  records and documents, so 1.0's and 1.1's builds are as they were; it was
-  not run again from a fresh clone this time.
+  change only the 1.2 variant (`flow/rel12/`), the 1.2 views, records and
+  documents, so 1.0's and 1.1's builds are as they were; it was not run again
+  from a fresh clone this time.
 
 What is closed: the recovery plan and its review (DR-29 to DR-35, three of
 them serious, fixed in the plan and the variant), DR-36 (the port registers,
