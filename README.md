@@ -95,7 +95,7 @@ registers lie within 9.5 ps of the mean (1.1: 16.3 ps).
   record 21 of 21, goals 12 of 12; 25 minutes). Both are in the same excerpt
   file.
 * CI (`make test`) passed on fresh clones of commit 3450b79 and of commit
-  96a3a1d (the make fix) with an empty HOME, in 13 minutes each.
+  96a3a1d (the make fix) with an empty HOME, in 13 and 10 minutes.
 * `make rel12-signoff` alone from a fresh clone of commit 470595b with an
   empty HOME (33 minutes) rebuilt the 1.2 layout with views equal to the
   committed ones (`rebuilt` passed), record 21 of 21, goals 12 of 12 and 30
@@ -168,7 +168,7 @@ What is open or not judged:
 ## Running it
 
 `make test` is the test command, and what CI runs (`.ci/run` installs its
-packages and calls it; 13 minutes from a fresh clone of commit 96a3a1d with an empty HOME, with the 1.2 placed design at -40.1 ps worst setup slack before the tree). It runs the sign-off command's lock, design,
+packages and calls it; 10 minutes from a fresh clone of commit 96a3a1d with an empty HOME, with the 1.2 placed design at -40.1 ps worst setup slack before the tree). It runs the sign-off command's lock, design,
 bench, coverage and mutant checks for release 1.0 and again for the patched
 copy of 1.1 (`make eco-function`), the four-state reset run and its bad case,
 the 1.2 flow from the synthesis of the 1.1 RTL through global placement
