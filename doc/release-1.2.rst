@@ -57,7 +57,8 @@ What changed
 
 ``make rel12-layout`` builds 1.2 from the synthesized 1.1 RTL in about two
 minutes, and ``make rel12-signoff`` adds its views, its whole sign-off run and
-its own checks. ``make signoff`` builds and signs off 1.0, 1.1 and 1.2 in turn.
+its own checks, after building what they compare against from 1.0 and 1.1
+(``make rel12-references``). ``make signoff`` builds and signs off 1.0, 1.1 and 1.2 in turn.
 
 Before and after
 ----------------
