@@ -1,6 +1,7 @@
 # Synthesis of ackee_dir with gatesyn, from tools/tools.mk
 # Inputs come from the environment: SYNTH_LIBS (Liberty, macros last),
-# SYNTH_SOURCES, SYNTH_SDC, SYNTH_DONT_USE, SYNTH_OUT (folder), DESIGN_NAME.
+# SYNTH_SOURCES, SYNTH_SDC, SYNTH_DONT_USE, SYNTH_OUT (folder), DESIGN_NAME,
+# and SYNTH_EFFORT where a build sets one.
 
 set top $::env(DESIGN_NAME)
 set out_dir $::env(SYNTH_OUT)
@@ -35,7 +36,11 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
-synthesize -stages $out_dir/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out_dir/stages {*}$effort
 
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt

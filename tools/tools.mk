@@ -35,8 +35,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* 
 # $(call synthesize,SOURCES,SDC,OUT_DIR)
 synthesize = mkdir -p $(3) && \
   DESIGN_NAME=$(DESIGN_NAME) SYNTH_SOURCES="$(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
-  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT="$(4)" \
   $(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1 || (tail -30 $(3)/synth.log; exit 1)
+
+# $(call synthesize_for_speed,SOURCES,SDC,OUT_DIR): the speed grade's build,
+# which also tries the slower search and keeps the better netlist
+synthesize_for_speed = $(call synthesize,$(1),$(2),$(3),high)
 
 # $(call write_reference,SOURCES,OUT_DIR): the RTL as eqcheck's golden design
 reference_ports := --remove-port scan_out
