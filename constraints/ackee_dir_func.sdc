@@ -1,12 +1,7 @@
 # Ackee-DIR functional mode (ps, fF)
 
 # Core clock
-# 1000 ps, unless the build sets CLK_PERIOD_PS (release 1.3: 832).
-set clk_period 1000
-if {[info exists ::env(CLK_PERIOD_PS)]} {
-  set clk_period $::env(CLK_PERIOD_PS)
-}
-create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -85,8 +80,8 @@ set_output_delay {*}$register_edge -min 0 $register_outputs
 # whose data is held from request to acknowledge. Each crossing gets one core
 # period, so the data settles before the request's first synchronizer stage
 # can resolve; hold has no meaning across unrelated edges.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
 # Hold across the unrelated clocks, see above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # Hold across the unrelated clocks, see above.
@@ -96,7 +91,7 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 # Each reset port feeds only its two-flop synchronizer. The bound of one period
 # of the synchronizer's clock keeps the route short; the edge itself may land
 # anywhere in the cycle.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
@@ -105,8 +100,8 @@ set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 # With scan_en held low, scan_in reaches only scan inputs that capture
 # nothing and scan_out is read by no one, so the ports have no budget in this
 # mode. A bound of one core period keeps their wires short all the same.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in[*]]
-set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out[*]]
 # No hold relation in mission mode, see above.
 set_false_path -hold -from [get_ports scan_in[*]]
 # No hold relation in mission mode, see above.
