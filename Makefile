@@ -20,13 +20,15 @@ include eco/eco.mk
 include tools/hold_cells.mk
 include flow/rel12/checks.mk
 include flow/rel12/release.mk
+include flow/rel13/checks.mk
+include flow/rel13/release.mk
 
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: test function model unit signoff own-checks picture timing-excerpt
 
-test: function eco-function reset-x reset-x-selftest rel12-ci place check-floorplan-selftest \
+test: function eco-function reset-x reset-x-selftest rel12-ci rel13-ci place check-floorplan-selftest \
   check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest
 
 # Lock, design.json, the bench on the RTL, coverage and the mutants
@@ -55,8 +57,9 @@ signoff: final
 	$(MAKE) --no-print-directory sensor-reports || failed="$$failed sensor-reports"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory rel12-signoff || failed="$$failed rel12"; \
+	$(MAKE) --no-print-directory rel13-signoff || failed="$$failed rel13"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, releases 1.0, 1.1 and 1.2"
+	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, releases 1.0, 1.1, 1.2 and 1.3"
 
 # Worst setup path at SS and hold path at FF of the sign-off run, and the ten
 # worst endpoints of each path group

@@ -21,6 +21,10 @@ HANDOFF_CORNERS := SS TT FF
 # clocked early on purpose)
 HANDOFF_TREE_ARCS ?=
 HANDOFF_MODES := func shift
+# Constraints of each mode; a release with constraints of its own names them.
+SDC_func ?= constraints/$(DESIGN_NAME)_func.sdc
+SDC_shift ?= constraints/$(DESIGN_NAME)_shift.sdc
+mode_sdc = $$(case $(1) in func) echo $(SDC_func) ;; shift) echo $(SDC_shift) ;; esac)
 COMMITTED_VIEWS := views/$(DESIGN_NAME)
 HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(corner).lib)
@@ -63,16 +67,17 @@ handoff-views:
 	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef) || exit 1; \
 	  for mode in $(HANDOFF_MODES); do \
 	    clocks=$(HANDOFF_WORK)/clocks_$${mode}_$$corner.txt; \
+	    sdc=$(call mode_sdc,$$mode); \
 	    $(call handoff_session,flow/handoff_clocks.tcl,clocks_$${mode}_$$corner,\
-	      HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(abspath constraints)/$(DESIGN_NAME)_$$mode.sdc \
+	      HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(CURDIR)/$$sdc \
 	      HANDOFF_CLOCKS=$(abspath $(HANDOFF_WORK))/clocks_$${mode}_$$corner.txt) || exit 1; \
 	    python3 scripts/handoff_views --design $(DESIGN_NAME) constraints \
-	      --sdc constraints/$(DESIGN_NAME)_$$mode.sdc --source-name constraints/$(DESIGN_NAME)_$$mode.sdc \
+	      --sdc $$sdc --source-name $$sdc \
 	      --clocks $$clocks --mode $$mode --corner $$corner \
 	      --out $(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$$corner.sdc || exit 1; \
 	  done; \
 	  python3 scripts/handoff_views --design $(DESIGN_NAME) constraints \
-	    --sdc constraints/$(DESIGN_NAME)_func.sdc --source-name constraints/$(DESIGN_NAME)_func.sdc \
+	    --sdc $(SDC_func) --source-name $(SDC_func) \
 	    --clocks $(HANDOFF_WORK)/clocks_func_$$corner.txt --mode func --corner $$corner --no-driving-cell \
 	    --out $(HANDOFF_WORK)/model_$$corner.sdc || exit 1; \
 	  $(call handoff_session,flow/handoff_model.tcl,model_$$corner,\
@@ -141,11 +146,11 @@ model_corner = python3 scripts/model_check --design $(DESIGN_NAME) wrapper --lib
   for mode in $(MODEL_CHECK_MODES); do \
     figures=$(abspath $(MODEL_CHECK_DIR))/flat_$${mode}_$(1).txt; \
     $(call model_session,flat_$${mode}_$(1),MODEL_CHECK_VIEW=flat MODEL_CHECK_MODE=$$mode \
-      MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(abspath constraints)/$(DESIGN_NAME)_$$mode.sdc \
+      MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(CURDIR)/$(call mode_sdc,$$mode) \
       HANDOFF_DATABASE=$(abspath $(MODEL_CHECK_DB)) MODEL_CHECK_SPEF=$(abspath $(call model_check_spef,$(1))) \
       MODEL_CHECK_FIGURES=$$figures); \
     $(call model_session,model_$${mode}_$(1),MODEL_CHECK_VIEW=model MODEL_CHECK_MODE=$$mode \
-      MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(abspath constraints)/$(DESIGN_NAME)_$$mode.sdc \
+      MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(CURDIR)/$(call mode_sdc,$$mode) \
       MODEL_CHECK_LIB=$(abspath $(call model_check_lib,$(1))) \
       MODEL_CHECK_WRAPPER=$(abspath $(MODEL_CHECK_DIR))/wrapper_$(1).v MODEL_CHECK_FLAT=$$figures \
       MODEL_CHECK_FIGURES=$(abspath $(MODEL_CHECK_DIR))/model_$${mode}_$(1).txt); \

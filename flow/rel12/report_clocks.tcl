@@ -23,6 +23,10 @@ foreach variable {CLOCK_TREE_DB CLOCK_TREE_SDC CLOCK_TREE_SPEF FLOW_DIR} {
 }
 set corner $::env(CLOCK_TREE_CORNER)
 set targets_file $::env(FLOW_DIR)/rel12/clock_targets.tcl
+if {[info exists ::env(CLOCK_TREE_TARGETS)]} {
+  set targets_file $::env(CLOCK_TREE_TARGETS)
+}
+set insertion_release 1.1
 foreach path [list $::env(CLOCK_TREE_DB) $::env(CLOCK_TREE_SDC) $::env(CLOCK_TREE_SPEF) $targets_file] {
   if {![file readable $path]} {
     stop "cannot read $path"
@@ -128,8 +132,8 @@ proc verdict {ok} {
 lassign [register_mean clk] clk_registers mean
 set reference [dict get $insertion_reference $corner]
 set difference [expr {$mean - $reference}]
-say [format "clk registers: %s, mean insertion %.1f ps, release 1.1 %.1f ps, difference %+.1f ps (within %g) %s" \
-  $clk_registers $mean $reference $difference $insertion_tolerance [verdict [expr {abs($difference) <= $insertion_tolerance}]]]
+say [format "clk registers: %s, mean insertion %.1f ps, release %s %.1f ps, difference %+.1f ps (within %g) %s" \
+  $clk_registers $mean $insertion_release $reference $difference $insertion_tolerance [verdict [expr {abs($difference) <= $insertion_tolerance}]]]
 lassign [register_mean clk_reg] clk_reg_registers clk_reg_mean
 say [format "clk_reg registers: %s, mean insertion %.1f ps (no bar)" $clk_reg_registers $clk_reg_mean]
 

@@ -1,0 +1,17 @@
+# Clock targets of release 1.3 by corner, in ps, for the 1.2 clock check
+
+# Mean insertion delay at the clk registers of release 1.2 (sign-off's
+# figures of the 1.2 layout, integration notes, Clocks). The top is balanced
+# to it, so the speed grade keeps it within the tolerance.
+set insertion_release 1.2
+set insertion_reference {SS 323.5 TT 232.2 FF 181.1}
+set insertion_tolerance 10
+
+# Macro clock offsets of the 1.3 layout, with the tolerance and band of 1.2.
+# Placeholders (1.2's) until the first 1.3 layout is measured.
+set offset_placeholders 1
+set offset_targets {
+  SS {target -65.5 tolerance 15.0 band 30.0}
+  TT {target -43.8 tolerance 10.0 band 20.0}
+  FF {target -31.4 tolerance 8.0 band 16.0}
+}
