@@ -538,3 +538,158 @@ second trial none). Flops that talk within a
 bank sit on leaves of matched insertion where the tree builder clusters them
 together, and 1.2 adds no constraint for it beyond the tree builder's skew
 limit of 40 ps.
+
+Speed grade of release 1.3
+--------------------------
+
+Release 1.3 is the same slice at 1.2 GHz: ``clk`` at 832 ps at SS, 0.63 V and
+100 C. Function, die, ports, pins and every other target are those of 1.2,
+so integration can drop it in place of 1.2. We use 832 ps and not 833.3 ps
+because the testbench's 1 ps step would round the half period up and give a
+834 ps clock, under which an 8-cycle reset pulse spans only 7 rising edges at
+some phases.
+
+The port budgets are absolute times and do not scale: the host inputs still
+arrive 400 ps after the mean clock arrival, the DRAM side 500 ps, device
+reads, snoops and responses 450 ps. Every port path therefore loses the whole
+168 ps. The uncertainties (30 ps setup, 8 ps hold), the 5% derates, the
+register clock, scan shift, the SLVT share and the IR limits are unchanged.
+
+Budgets at 832 ps
+~~~~~~~~~~~~~~~~~
+
+The table takes the worst sign-off setup slack of each stage of the 1.2
+layout at 1 GHz (the whole sign-off run of commit d504fd2) and subtracts
+168 ps, which is what the 1.2 netlist would show at 832 ps. Every stage of
+the core misses by 50 to 140 ps.
+
+.. list-table:: Critical stages of the 1.2 netlist at the 832 ps clock (SS)
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Stage (worst endpoint group)
+     - 1.2 at 1 GHz
+     - at 832 ps
+     - What limits it
+   * - stage 4 after the macro (``write_row``, ``host_result``,
+       ``dev_result`` from ``rd_out``)
+     - +26.1
+     - -142
+     - 240 ps in the macro with its 10% derate, then the way parity
+       (``way_sum``, an XOR of 28 bits) mapped as six full-adder sums in
+       series (about 610 ps), then the result select
+   * - stage 4 from the write register (``write_row`` to ``host_result``
+       and ``forward``)
+     - +50.1
+     - -118
+     - the same parity and select, from the bypass instead of the macro
+   * - recall tables from the bank barriers (``wake_valid``, ``offer_map``)
+     - +48.8
+     - -119
+     - a barrier bit of one bank fans out to the four heads' tables
+   * - device port from the bank results (``dev_req_ready``, ``admitted``)
+     - +60.0
+     - -108
+     - sixteen banks' results merged at the east edge
+   * - DRAM-side input (``dram_req_ready`` to ``result_merge``)
+     - +63.9
+     - -104
+     - 500 ps of the budget, then ``advance``, the reorder slot update and
+       the header register's enable
+   * - host inputs (``host_req_hdr`` to ``host_ingress``)
+     - +65.9
+     - -102
+     - 400 ps of the budget, then the decode into ``host_req_ready`` and the
+       line registers
+   * - recall check (``host_q``, ``dev_q``)
+     - +69.5
+     - -98
+     - the compare of a registered request with all 64 outstanding recalls,
+       fanout 64
+   * - hold-queue clock-gate enables (``g_entry[*].u_gate``)
+     - +114.4
+     - -54
+     - the match from the recall check into 32 enables, checked at the gate's
+       clock pin, which sits one tree level above its registers
+   * - SRAM write data and address (50 ps setup)
+     - +286.0
+     - +118
+     - met; the macros' clock comes about 65 ps early at SS (Clocks), which
+       this path pays and can afford
+   * - DRAM-side outputs
+     - +215.0
+     - +47
+     - met
+
+No stage needs a new register. The latency and throughput of the interface
+specification therefore stay, and every change must keep the 1.1 registers and
+their behaviour in every cycle, which equivalence with the 1.1 RTL proves.
+
+Fixes and their order
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 netlist was synthesized for 1000 ps, and synthesis met that clock with
+4 ps to spare by its own estimate, so every deep stage was built just short
+enough for 1 GHz and no shorter. The parity was left as a chain because it
+fitted. We therefore try the fixes in this order, judging each at the
+clock-tree stage and at global route, and go on only where a stage still
+misses.
+
+1. Synthesis at 832 ps, with the search that also tries the slower mapping
+   and keeps the better netlist. The synthesis estimate then rebuilds the
+   deep stages for the new clock.
+2. Timing repair with all three threshold voltages. RVT stays first, so flops,
+   clock buffers, taps and fill stay RVT, and repair swaps LVT and SLVT in
+   only along failing paths. We expect the SLVT cells in stage 4 beside the
+   macros, in the recall tables and in the input cones at the west and east
+   edges. The share is measured on the final layout by the SLVT check against
+   the specification's 35%, and repair needs no bar of its own while the
+   share stays under half of that.
+3. Hold cells off setup paths. The SRAM inputs need 50 ps of hold, and where
+   the macro taps leave them short, hold repair pads the net at its driver.
+   On nets that also feed stage-4 logic (``write_row`` feeds both the macro's
+   write data and the bypass), the padding then sits on a setup path. If a
+   trial shows such cells on the worst paths, the SRAM pins get a buffer of
+   their own before repair so that the padding goes on their branch only.
+4. RTL changes, only for a stage that the first three leave short. Each keeps
+   the registers and is proved equal to the 1.1 RTL. The candidates are
+   ``way_sum`` written as a balanced tree, both outcomes of ``advance``
+   computed ahead of ``dram_req_ready`` and selected late in ``result_merge``,
+   and the hold-queue enables decoded from the recall check's registered
+   match rather than from its compare.
+
+The clock-gate enables get no change of their own. The gates stay one per
+hold-queue entry, each on its own leaf, and an enable that misses is
+repaired like any other path; a gate moved further up the tree would spend
+more of the period on the gate's earlier clock.
+
+Hold
+~~~~
+
+Faster cells make hold harder, and 1.2 ended with 2.4 ps at FF on a device
+input. The flow picks the register that port budgets count from when it
+reads the constraints. In 1.2 the ECO stage made that pick before it had
+extracted the wires, so its port timing counted from another register than
+sign-off's. The 1.3 flow makes the pick on the extracted layout and prints
+it, so the flow's last stage reads the same hold as sign-off at the worst
+endpoint (to within 1 ps). The repair margins of 1.2 stay: 10 ps at the
+clock-tree stage and at global route, 5 ps at the ECO stage.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clock tree is built as in 1.2, with the macro taps, the port-register
+steps and the scan order on the leaves. The top is balanced to the mean
+insertion at the registers, so 1.3 keeps it within 10 ps of 1.2's at SS, TT
+and FF (323.5, 232.2 and 181.1 ps), and the largest offset of a port register
+from the mean within 16.3 ps. The macro offsets are measured on the first 1.3
+layout and become the targets of its clock check.
+
+Power at the same energy per cycle as 1.2 gives the budget. Of 1.2's
+150.74 mW, the macros' fixed budgets of the specification are 53.26 mW, and
+the other 97.48 mW scale with the clock, so 1.3 may use 53.26 + 1.2 x 97.48 =
+170.2 mW. The SLVT cells raise leakage, which at SS is a large part of the
+cells' power and does not scale with the clock, so the SLVT share is held
+low rather than spent freely.
+
+Area may grow to 1.1's: 14,996 um2 of cells and 102,896 placed cells.
