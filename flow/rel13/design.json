@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,limits",
-      "+test=registers,err_clear",
+      "+test=registers,err_clear +reg_period_ns=10.816",
       "+test=recall",
       "+test=device",
       "+test=device_progress",
