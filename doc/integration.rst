@@ -12,7 +12,7 @@ the block near its south edge.
 These notes are for the team that places the slice in the expander. The
 behaviour at the ports is in the interface specification, and the design in the
 slice plan. The views for the top level (LEF, Liberty, SDC, SPEF and netlists)
-are written by ``make handoff``, and the README lists its files.
+are written by ``make handoff`` (Hand-off views).
 
 Figures in a column or table marked *as built* come from the whole sign-off run
 of commit 0b1649c (``signoff run signoff/ackee_dir.toml -j 6 --record``, which

@@ -1,0 +1,200 @@
+Building and checking
+=====================
+
+The slice is built with make from the repository's root, and every output goes
+to ``build/``. The three releases build from one tree. Release 1.0 is the
+main flow from the RTL to GDS, with a post-route ECO stage. Release 1.1 is an
+ECO on the routed database of 1.0 (``eco/``), and release 1.2 lays out the
+synthesized 1.1 RTL again in the flow variant ``rel12`` (``flow/rel12/``).
+The tools that run each step are listed in the tools notes (Steps).
+
+Tests
+-----
+
+``make test`` is the test command, and CI runs it from ``.ci/run``, which
+installs the packages it needs first. It runs:
+
+- sign-off's lock, design, bench, coverage and mutant checks for release 1.0,
+  and again for the patched copy of 1.1 (``make eco-function``),
+- the four-state reset run and its bad case,
+- the 1.2 flow from the synthesis of the 1.1 RTL through global placement
+  (``make rel12-ci``), with the equivalence proof of the placed netlist
+  against that RTL, the early sign-off run of the 1.2 configuration and the
+  floorplan check,
+- the placement of 1.0, which the chain table's bad case reads,
+- every own check on its bad case.
+
+From a fresh clone with an empty HOME it takes 10 to 13 minutes (commits
+96a3a1d and 3450b79).
+
+Layout and sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Target
+     - What it does
+     - Time
+   * - ``make signoff``
+     - builds the layout of 1.0 and its hand-off views, runs the whole
+       sign-off run, which compares the committed views with the built ones,
+       then the own checks, the timing excerpt and the two sensor reports;
+       then does the same for 1.1 (``make eco-signoff``) and 1.2 (``make
+       rel12-signoff``), and fails if any part failed
+     - 86 minutes from a fresh clone (commit 1bebe0c)
+   * - ``make final``
+     - the layout of 1.0 from the RTL to GDS, post-route ECO stage included
+     - about 2 minutes on 8 threads
+   * - ``make eco-signoff``
+     - the layout of the ECO, its views, the whole run of
+       ``signoff/ackee_dir-eco1.toml`` and its own checks
+     -
+   * - ``make rel12-layout``
+     - synthesis of the 1.1 RTL, then the 1.2 flow to GDS
+     - about 2 minutes
+   * - ``make rel12-references``
+     - what the 1.2 run compares against: the final DEF of 1.1 (the frozen
+       table), the placement of 1.0 (the bad cases of the chain table and the
+       scan checks) and the parasitics of 1.1 (the bad case of the 1.2 clock
+       check)
+     -
+   * - ``make rel12-signoff``
+     - ``make rel12-layout`` and ``make rel12-references``, then the 1.2
+       views, the whole run of ``signoff/ackee_dir-rel12.toml``, ``make
+       rel12-own-checks``, the timing excerpt and the sensor reports
+     - 32 minutes (commit d504fd2)
+
+Every part of a sign-off target runs even when an earlier one fails. ``signoff
+run signoff/NAME.toml --release`` applies the release bars to a built layout.
+
+Own checks
+----------
+
+The project's own checks run on the routed layout. Each has a ``-selftest``
+target that passes only when the check rejects its bad case. Most bad cases
+are files in ``tests/cases/``, and the 1.2 clock check is given the layout of
+1.1, whose macros are clocked with the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Check
+     - Target
+     - Bar
+   * - scan shift through every chain of the routed netlist
+     - ``make scan-shift``
+     - every chain shifts its length with its polarity
+   * - four-state run: control outputs known after the minimum resets
+     - ``make reset-x``
+     - 10 outputs never X or Z for 600 cycles
+   * - SLVT share
+     - ``make check-slvt``
+     - at most 35% of the cells
+   * - static drop at the sensor's supply pins, from the sign-off voltage maps
+     - ``make check-sensor-ir``
+     - at most 6.3 mV (1%)
+   * - no shape on a reserved M7 track in the routed DEF or the committed
+       abstract, whose M7 obstruction covers the rest
+     - ``make check-m7-tracks``
+     - none, and nothing left open
+   * - utilization of the free core
+     - ``make check-utilization``
+     - at most 80%
+   * - clock skew and insertion delay
+     - ``make check-clocks``
+     - skew at most 80 ps on ``clk``, insertion at most 400 ps
+   * - floorplan, pins, layers and chains
+     - ``make check-floorplan``
+     - 17 checks
+   * - 1.2 clock check at SS, TT and FF
+     - ``make rel12-check-clocks``
+     - mean insertion within 10 ps of 1.1's, macro clock offsets within
+       their targets
+   * - cells inserted by hold repair, from the stage logs
+     - ``make check-hold-cells``
+     - at most 4,000 (1.2)
+   * - timing models against flat timing
+     - ``make rel12-model-check``
+     - no model more than 10 ps better than flat timing
+
+Releases 1.0 and 1.1 run the first eight (``make own-checks`` and ``make
+eco-own-checks``). Release 1.2 runs them all on its layout (``make
+rel12-own-checks``), with the floorplan check held to the chain table of 1.2.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the top level from the routed layout of
+1.0 to ``build/handoff``, and from the ECO's layout to ``build/handoff-eco1``.
+The integration notes (Hand-off views) list the files. The abstract and the
+timing models are also committed, in ``views/ackee_dir/`` and
+``views/ackee_dir-eco1/``, and ``make handoff-update`` and ``make
+eco-handoff-update`` copy new ones there. ``make rel12-handoff-views`` writes
+the views of 1.2 to ``build/handoff-rel12``, with the timing models' clock
+tree arcs at the registers' mean, and ``make rel12-handoff-update`` copies them
+to ``views/ackee_dir-rel12/``.
+
+``make model-check`` (``make eco-model-check`` and ``make rel12-model-check``
+for the later releases) times the layout at every port group, flat and
+through the timing model of each corner. The model sits in a wrapper netlist
+with ideal clocks at the clock arrival that the budgets count from. Input
+setup slack and the latest output arrival are compared at SS, and input hold
+slack and the earliest output arrival at TT and FF. The scan ports are timed
+in shift mode, except for their hold at the inputs, which the functional
+views don't carry. The table goes to ``build/model_check/model_check.txt``,
+and the run takes 37 s on 4 threads for the ECO's views. ``make
+model-check-selftest`` must fail when the SS model is given as the FF one.
+
+Reports
+-------
+
+``make timing-excerpt`` writes the worst setup path at SS, the worst hold
+path at FF and the ten worst endpoints of each path group of a sign-off run.
+
+Two reports read a finished sign-off run (``build/signoff/ackee_dir``, or
+``REPORT_RUN_DIR``) and write to ``build/reports/``. ``make sensor-timing``
+times every sensor pin at SS, TT and FF with OpenSTA, in about 4 minutes on 2
+threads, and ``make sensor-ir`` lists the drop at each of the sensor's supply
+pin shapes. ``make record-sensor-reports RUN="..."`` copies both into
+``runs/``. Their assumptions and findings are in the run records Sensor
+interface timing and Static drop at the sensor's supply pins.
+
+``make hold-classes`` sorts the hold repair buffers of a final netlist by the
+sequential pins that each chain of them delays (scan links, SRAM write data,
+macro data and address, flop D pins and the rest), and gives their cells and
+area per class and per master. It reads the netlist of 1.0 in the build
+folder unless ``HOLD_NETLIST`` names another, writes
+``build/reports/hold-classes.txt`` (or ``HOLD_REPORT``) and states its
+counting rules at the end. A netlist without hold cells stops it with exit
+status 2, which ``make hold-classes-selftest`` shows on
+``tests/cases/hold_classes_none.v``.
+
+Other targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make model``
+     - the protocol models, outside CI, in about 15 minutes
+   * - ``make unit``
+     - the register block's unit bench
+   * - ``make picture``, ``make eco-picture``, ``make rel12-picture``
+     - the picture of a routed layout in ``doc/ackee_dir.png``
+   * - ``make rel12-scan-table``
+     - the committed chain table of 1.2, from the clock tree stage's report
+
+What the build needs
+--------------------
+
+The build needs the installed ``signoff`` command, which is the project's
+sign-off, Verilator, OpenROAD with the OpenROAD flow scripts (``$FLOW_HOME``)
+and the ASAP7 kit, OpenSTA (``sta``) for the sensor timing report, rumur for
+the protocol models, and the synthesis, layout, simulation and equivalence
+tools named in the tools notes.
