@@ -97,7 +97,8 @@ Estimates and what is not judged
 * The kit has no antenna rules for sign-off. The flow's check finds 0
   violations.
 * The kit has no LVS deck. Sign-off traces the GDS's metal to the cells' pins.
-* The scan shift and reset runs are zero-delay.
+* The scan shift and reset runs are zero-delay, and the scan netlist is
+  simulated with RVT models for every flavour.
 
 Known limits
 ------------

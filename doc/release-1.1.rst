@@ -148,3 +148,10 @@ Known limits
   reach the core, and ``CTRL`` then reads 0 while the counters are held. The
   bench accepts both outcomes, and in its runs the core never took such a
   write.
+* The times in the interface specification (Register port, Clearing the
+  error counters) hold only with ``clk`` at least five times as fast as
+  ``clk_reg``, as in service.
+* The latest output arrival of seven ``snp*_msg`` bits, which share a buffer
+  with a ``scan_out`` port, reads about 300 ps late in the timing models of
+  1.1. This is pessimistic. The model check found it, and the views are not
+  mended, since they are released.

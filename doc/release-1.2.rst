@@ -55,10 +55,8 @@ What changed
        registers' mean
      - ``views/ackee_dir-rel12/``, ``make rel12-handoff-views``
 
-``make rel12-layout`` builds 1.2 from the synthesized 1.1 RTL in about two
-minutes, and ``make rel12-signoff`` adds its views, its whole sign-off run and
-its own checks, after building what they compare against from 1.0 and 1.1
-(``make rel12-references``). ``make signoff`` builds and signs off 1.0, 1.1 and 1.2 in turn.
+``make rel12-layout`` builds 1.2 from the synthesized 1.1 RTL, and ``make
+rel12-signoff`` signs it off (Building and checking, Layout and sign-off).
 
 Before and after
 ----------------
@@ -157,19 +155,63 @@ after the views were taken; trial 5, the first 1.2 layout, for comparison):
      - 916,150 um
      - no goal
 
+Runs
+----
+
+These are the runs behind the figures and the sign-off of 1.2, and the last
+rebuild of 1.0 and 1.1:
+
+- ``make rel12-signoff`` at commit d504fd2 rebuilt the layout and its views,
+  and ran the whole sign-off run and every own check of 1.2 with its bad case
+  (Building and checking, Own checks). Every own check passed. Sign-off passed
+  29 checks and every goal, and failed only where it had to: the committed
+  timing models were still those of trial 5 (``rebuilt``), and the pending row
+  of the port skew had nothing under it (``goals``). Commit 5d43e50 takes the
+  new views and empties ``signoff/pending``.
+- With the views of 5d43e50, ``signoff run signoff/ackee_dir-rel12.toml
+  --record`` on the same layout gave SIGNOFF PASS (30 passed, 19 figures
+  written to ``runs/signoff.csv``, commit 3450b79). ``signoff run
+  signoff/ackee_dir-rel12.toml --release`` then gave SIGNOFF PASS (31 passed,
+  record 21 of 21, goals 12 of 12) in 25 minutes. Excerpts of the three runs
+  are in ``runs/signoff/release-1.2_d504fd2.txt``.
+- CI passed on fresh clones of commits 3450b79 and 96a3a1d with an empty HOME.
+  Its early sign-off run read the placed 1.2 design at -40.1 ps worst setup
+  slack (96a3a1d), before the clock tree.
+- ``make rel12-signoff`` alone, from a fresh clone of commit 470595b with an
+  empty HOME, took 33 minutes. It rebuilt views equal to the committed ones
+  (``rebuilt`` passed), 30 checks passed with record 21 of 21 and goals 12 of
+  12, and every own check passed on the 1.2 layout. The ``frozen`` check could
+  not run, because 1.1's final DEF had not been built, and the bad cases of
+  four own checks lacked 1.0's placement and 1.1's parasitics. ``make
+  signoff`` builds those first, and ``make rel12-signoff`` now builds them too
+  (``make rel12-references``, commits c8dd940 and 96a3a1d). In the same clone,
+  after ``make rel12-references``, the four bad cases were rejected as they
+  must be, and ``signoff run ... --only frozen`` passed (4 of 4). The whole
+  target was not run again from a fresh clone.
+- ``make signoff`` from a fresh clone last ran on commit 1bebe0c, where 1.0
+  and 1.1 gave SIGNOFF PASS with their records (21 of 21 each). The commits
+  since then change the 1.2 variant, its views, records and documents, a
+  report target, and the functional constraints, which read ``CLK_PERIOD_PS``
+  only when the build sets it, and none of the three builds does. The builds
+  of 1.0 and 1.1 are therefore as they were. ``make signoff`` was not run
+  again from a fresh clone.
+
 Open
 ----
 
-- Hold inside the block at FF is +2.4 ps (1.1: +8.7 ps; trial 5: +5.3 ps),
-  on the input path from ``dev_req_hdr[24]``, which the ECO stage read at
-  +5.2 ps or better. The likely cause is the reference register of the port
-  budgets: the flow's arrives 3.0 ps after sign-off's at FF (hold recovery
-  run record, Port skew); choosing it on the extracted layout in the ECO
-  stage is not done. The sensor's ``sel`` hold at FF is +36.6 ps, against +72.2 ps
-  in 1.1.
-- Setup slack is +26.1 ps, 2.8 ps above its goal; trial 5 had +30.6 ps
-  before the port registers were brought to the mean.
-- The timing models are pessimistic by up to 19.6 ps against flat timing,
-  and through the FF model two input groups read a hold slack just under 0
-  (-1.8 ps at ``dev``, -0.7 ps at ``rsp``) where flat timing reads +6.0 and
-  +8.2 ps.
+- Hold inside the block at FF is +2.4 ps (1.1: +8.7 ps; trial 5: +5.3 ps), on
+  the input path from ``dev_req_hdr[24]``, which the ECO stage read at +5.2 ps
+  or better. The likely cause is the reference register of the port budgets:
+  the flow's arrives 3.0 ps after sign-off's at FF (hold recovery run record,
+  Port skew); choosing it on the extracted layout in the ECO stage is not
+  done. The sensor's ``sel`` hold at FF is +36.6 ps, against +72.2 ps in 1.1.
+- Setup slack is +26.1 ps, 2.8 ps above its goal; trial 5 had +30.6 ps before
+  the port registers were brought to the mean.
+- The timing models are pessimistic by up to 19.6 ps against flat timing, and
+  through the FF model two input groups read a hold slack just under 0 (-1.8
+  ps at ``dev``, -0.7 ps at ``rsp``) where flat timing reads +6.0 and +8.2 ps.
+  The model check compares only the worst figure of each port group.
+- The estimates and unjudged checks of 1.0 stand (release notes of 1.0,
+  Estimates and what is not judged), and so do the known limits of 1.1
+  (release notes of 1.1, Known limits).
+- No locked file was found to misstate the requirements.
