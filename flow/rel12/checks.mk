@@ -1,5 +1,4 @@
-# Own checks of release 1.2: the clock trees at SS, TT and FF, and the scan
-# chain table. Include after flow/checks.mk and eco/eco.mk.
+# Own checks of release 1.2, included after flow/checks.mk and eco/eco.mk
 
 ifndef report_clocks
 $(error flow/rel12/checks.mk needs flow/checks.mk included first)
@@ -14,8 +13,7 @@ REL12_CHECK_THREADS ?= 4
 REL12_ORFS := $(ORFS) FLOW_VARIANT=rel12 NUM_CORES=$(REL12_CHECK_THREADS)
 
 # Clock trees
-# The SPEF folder holds DESIGN_NAME_CORNER.spef for each corner, as the
-# hand-off views do. The default one is extracted here from the database.
+# One DESIGN_NAME_CORNER.spef a corner, as in the hand-off views
 REL12_CLOCK_DB ?= $(REL12_RESULTS)/6_final.odb
 REL12_CLOCK_SDC ?= $(FUNC_SDC)
 REL12_CLOCK_SPEF_DIR ?= $(REL12_CHECKS_DIR)/spef
@@ -38,14 +36,10 @@ $(REL12_CHECKS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(REL12_CLOCK_DB) flow/handoff_e
 
 rel12-clock-spef: $(call rel12_spef,$(REL12_CLOCK_SPEF_DIR))
 
-# $(call rel12_clocks,DATABASE,SDC,SPEF_DIR,DIR): make check-clocks at SS,
-# then flow/rel12/report_clocks.tcl in one session a corner.
-# DIR/report_clocks_rel12.txt gathers the reports and ends with the overall
-# verdict. The shell variable status is then 1 when a bar is missed and 2 when
-# a report has no verdict.
-# The shared check counts the SRAM and register file clock pins among its
-# registers, because STA does not see their cells as macros. Its skew bar
-# therefore spans the early macro clocks of 1.2 as well.
+# $(call rel12_clocks,DATABASE,SDC,SPEF_DIR,DIR) leaves status 1 for a missed
+# bar and 2 for a report without a verdict.
+# The shared check counts the macro clock pins as registers, because STA does
+# not see them as macros, so its skew bar spans the early macro clocks too.
 rel12_clocks = rm -rf $(4); mkdir -p $(4); summary=$(4)/report_clocks_rel12.txt; status=0; \
   $(MAKE) --no-print-directory check-clocks FLOW_VARIANT=rel12 FLOW_THREADS=$(REL12_CHECK_THREADS) \
     CHECKS_DIR=$(4) CLOCK_DB=$(1) CLOCK_SDC=$(2) CLOCK_SPEF=$(3)/$(DESIGN_NAME)_SS.spef > /dev/null 2>&1; \
@@ -86,8 +80,7 @@ rel12-check-clocks-selftest: $(call rel12_spef,$(REL12_CLOCK_BAD_SPEF_DIR))
 	  echo "report_clocks_rel12 rejected release 1.1's layout, as it must:"; grep -E 'FAIL|^clk registers: .*release' $$summary
 
 # Scan chain table
-# The committed table is written from the clock tree stage's report of the
-# reordered chains, without DEF's escapes, as the floorplan check names flops.
+# Written without DEF's escapes, as the floorplan check names flops
 REL12_SCAN_REPORT ?= $(REL12_REPORTS)/scan_chains.rpt
 REL12_SCAN_TABLE ?= flow/rel12/scan_chains.txt
 

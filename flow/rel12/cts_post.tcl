@@ -1,34 +1,19 @@
-# Constraints on the built tree, early macro clocks, scan order, then timing
-# repair (release 1.2)
-# As flow/cts_post.tcl for 1.0, except where the recovery plan changes it
-# (Plan, Timing closure): the scan enable's hold budget counts from the mean
-# clock arrival, as every other port's does; the SRAMs' and register files'
-# clock pins move to earlier taps of the tree (sram_clock.tcl); the port
-# registers' leaves are brought near the mean arrival (port_clocks.tcl); the
-# chains are ordered on the clock leaves (scan_order.tcl); setup and hold are
-# repaired in calls of their own, and only hold repair may use the delay
-# cells.
+# After the clock tree (release 1.2)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# The layout leaves scan_en free, so that the scan-shift paths from each
-# flop's output to the next flop's scan input get hold repair. Sign-off holds
-# it by case analysis in each mode.
+# scan_en is left free so that the shift paths get hold repair. Sign-off
+# holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
-# The enable switches between shift and capture with the clock stopped, so a
-# budget of one core period from the clock is ample and keeps its buffer tree
-# timed. Both its budgets count from the mean clock arrival, as every other
-# port's do. 1.0 counted them from the clock's edge at the port, a full
-# insertion delay before any register, which hold repair paid for on the
-# enable's tree; a reference pin on the early budget alone is not taken
-# while the late one has none.
+# A whole period from the mean arrival is ample, since the enable switches
+# with the clock stopped. Both budgets name the reference pin, because the
+# timer ignores one given on the early budget alone.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Scan ports
-# Mission mode gives them no hold relation, but shifting does: the tester's
-# edge may come as early as the mean clock arrival (the shift-mode
-# constraints). Hold on the ports is repaired against that here.
+# In shift mode the tester's edge may come as early as the mean arrival, so
+# their hold is repaired against it.
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}

@@ -1,8 +1,5 @@
-# Repair after global routing (release 1.2)
-# The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR)
-# and made here in the same order, with one change: hold is repaired in a
-# call of its own, the only one in which the delay cells are allowed, so
-# that no port or setup buffer becomes a delay cell.
+# Repair after global route (release 1.2)
+# This replaces the flow's own repair (SKIP_INCREMENTAL_REPAIR), in its order.
 source $::env(REL12_DIR)/hold_classes.tcl
 
 estimate_parasitics -global_routing

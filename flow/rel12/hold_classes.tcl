@@ -1,6 +1,4 @@
-# Hold slack at the inputs of sequential cells, by class, for the stage logs
-# (release 1.2). A class counts its pins with hold slack under 0, 5 and the
-# stage's margin, and the worst slack, over the loaded corners.
+# Hold slack at sequential inputs by class, for the stage logs
 proc ::hold_classes {label margin} {
   set classes {}
   foreach inst [[ord::get_db_block] getInsts] {

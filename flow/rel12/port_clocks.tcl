@@ -1,37 +1,4 @@
-# Clock arrival of the port registers (release 1.2)
-#
-# The top level is balanced to the mean clock arrival at the block's
-# registers, and its port budgets count from that mean, so a register on a
-# port path that is clocked far from the mean spends the top's margin (the
-# port skew figure of sign-off, at most 16.3 ps, release 1.1's). The tree
-# builder balances all registers together, and the leaves along the die's
-# edges, where most port registers sit, come out up to 18 ps from the mean.
-# In the first 1.2 layout the late ones were the leaves of the snoop and
-# response registers of heads 2 and 3 at the left edge (slow corner) and of
-# the DRAM request header (fast corner); per leaf, the tree stage's
-# deviation from the mean foretold the routed one to 2 ps (correlation 0.97).
-#
-# Here the buffers on the branches of those leaves are resized, one step at a
-# time: for the leaf whose port registers lie furthest outside
-# PORT_CLOCKS_BAND_PS of the mean, at the slow corner (late arrival) or the
-# fast corner (early arrival), each buffer from the leaf up
-# PORT_CLOCKS_LEVELS levels is tried one size larger and one threshold
-# voltage lower (RVT, LVT, SLVT) where the leaf is late, and one size smaller
-# and one threshold voltage higher where it is early, and the try that lowers
-# the cost most is kept. A threshold step keeps the buffer's input load,
-# which a larger size adds to the branch above: on the first trial, larger
-# buffers above the late leaves at the left edge made their siblings later; a leaf that no try improves is left. The cost is the worst excess
-# over the band, times 100, plus the sum of the excesses, over every port
-# register at both corners. Buffers whose subtree clocks a macro, or that
-# an earlier step set dont_touch (the macro taps), are not tried, so that
-# the macros keep their offsets. A size that raises the slew at a leaf's
-# clock pins over PORT_CLOCKS_MAX_SLEW_PS is not taken.
-#
-# Port registers are found here through the netlist: forward from every data
-# input port, backward from every output port, through cells without a clock
-# pin. The clocks, resets, test_mode and scan_en are left out, and so are the
-# scan ports, whose registers the scan order chooses (scan_order.tcl).
-# Sourced in the clock-tree stage after sram_clock.tcl, before scan_order.tcl.
+# Port registers' clock leaves brought near the mean arrival (release 1.2)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

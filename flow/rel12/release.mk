@@ -1,9 +1,4 @@
-# Release 1.2: a new layout of the 1.1 function, in flow variant rel12
-# make rel12-layout       synthesis of the 1.1 RTL, then the flow to GDS
-# make rel12-signoff      the layout, its views, the whole sign-off run and
-#                         every own check on it
-# make rel12-handoff-views, rel12-handoff-update, rel12-picture
-# Include from the top Makefile, after eco/eco.mk.
+# Release 1.2, included after eco/eco.mk
 
 REL12_NAME := $(DESIGN_NAME)-rel12
 REL12_CONFIG := signoff/$(REL12_NAME).toml
@@ -27,9 +22,7 @@ rel12-layout: eco-synth
 rel12-place: eco-synth
 	$(REL12_FLOW) place
 
-# What CI runs of the layout: the 1.2 flow to global placement, its
-# equivalence with the 1.1 RTL, the early sign-off run and the floorplan
-# check. The placed design has the stitched chain order, so the chain table
+# The placed design still has the stitched chain order, so the chain table
 # is checked on the final layout only.
 rel12-ci: eco-synth
 	$(REL12_FLOW) equivalence early check-floorplan
@@ -45,19 +38,15 @@ rel12-signoff: rel12-layout rel12-references
 	if [ -n "$$failed" ]; then echo "make rel12-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make rel12-signoff: the 1.2 views, its sign-off run and every own check passed"
 
-# What the 1.2 run compares against from the earlier releases: 1.1's final
-# DEF (the frozen table of signoff/ackee_dir-rel12.toml), 1.0's placement
-# (the bad cases of the chain table and scan checks) and 1.1's parasitics
-# (the bad case of the 1.2 clock check). make signoff builds 1.0 and 1.1
-# before 1.2; make rel12-signoff alone, from a clean checkout, builds them here.
+# 1.1's final DEF, 1.0's placement and 1.1's parasitics, which the frozen
+# table and the bad cases read. A clean checkout has none of them.
 rel12-references: final
 	@$(MAKE) --no-print-directory eco-layout
 	@test -f $(REL12_CLOCK_BAD_SPEF_DIR)/$(DESIGN_NAME)_SS.spef || $(MAKE) --no-print-directory eco-handoff-views
 
 # Own checks on the 1.2 layout
-# The RTL is 1.1's, so the reset run is the ECO's. The floorplan check reads
-# the final layout without fill and holds it to the committed chain table,
-# since the chains are ordered only after the clock tree.
+# The floorplan check reads the final layout, without fill, since the chains
+# are ordered only after the clock tree.
 REL12_OWN_CHECKS := eco-reset-x rel12-scan-shift scan-shift-selftest rel12-check-floorplan \
   check-floorplan-chains-selftest rel12-checks checks-selftest rel12-check-clocks rel12-check-clocks-selftest \
   check-hold-cells check-hold-cells-selftest rel12-model-check rel12-model-check-selftest
@@ -87,8 +76,6 @@ rel12-checks:
 	  CLOCK_SPEF=$(REL12_RESULTS)/6_final.spef
 
 # Views and records
-# The model check times the layout flat and through its views at each port
-# group; its self-test gives the SS view as the FF one, which must fail.
 rel12-model-check:
 	@$(MAKE) --no-print-directory model-check $(REL12_HANDOFF) MODEL_CHECK_DIR=build/model_check-rel12
 

@@ -42,9 +42,8 @@ foreach lib $libraries {
   read_liberty $lib
 }
 read_db $::env(CLOCK_TREE_DB)
-# The make targets give the project's constraints, because the SDC that the
-# flow writes names the slow corner's library for the driving cells. Their
-# port budgets count from the built tree.
+# The project's SDC, since the flow's names the slow corner's library for the
+# driving cells. Port budgets count from the built tree.
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(CLOCK_TREE_SDC)} message]} {
   stop "reading [file tail $::env(CLOCK_TREE_SDC)]: $message"
@@ -65,9 +64,8 @@ proc arrival {clock pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Masters of the macros. The kit's SRAM views do not mark their cells as
-# macros, so STA's is_macro property is false for them and the macros are
-# found by their abstracts instead.
+# Macro masters, found by their abstracts because STA's is_macro is false for
+# the kit's SRAM views
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

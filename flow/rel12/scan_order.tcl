@@ -1,27 +1,4 @@
 # Scan chains ordered on the built clock tree (release 1.2)
-#
-# The chains were stitched by location after the first global placement,
-# before any clock leaf existed, so consecutive flops often sit on leaves of
-# different insertion delay, and a link whose capture flop is clocked later
-# than its launch flop misses hold (Plan, Scan). Here each chain keeps its
-# flops, its domain and its ports; only the order within it changes:
-# - flops go leaf by leaf: the flops on one clock net follow each other, in a
-#   nearest-neighbour walk, so that a link inside a leaf sees only that
-#   leaf's small skew;
-# - the next leaf is the one nearest to the last flop, where a leaf clocked
-#   later than the current one costs SCAN_ORDER_UM_PER_PS um for each ps that
-#   it is later, so that links across leaves launch no earlier than they
-#   capture wherever a near leaf allows it;
-# - a synchronizer's first stage stays followed by its own second stage;
-# - the first and the last flop, which are on the paths of the chain's ports
-#   in shift mode, are clocked within SCAN_ORDER_END_BAND_PS of the mean
-#   arrival at the registers at both loaded corners, where the chain has
-#   such flops: the first is the one nearest the scan_in port buffer, the
-#   last the one nearest the scan_out port buffer. The top's scan budgets
-#   count from that mean, and a chain that ended on whatever flop the walk
-#   reached last put a scan port register 23 ps from it (port skew).
-# Sourced in the clock-tree stage, after the tree is built and the SDC is
-# read, before timing repair. Writes scan_chains.rpt anew.
 
 set block [ord::get_db_block]
 set um_per_ps $::env(SCAN_ORDER_UM_PER_PS)

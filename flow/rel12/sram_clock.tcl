@@ -1,20 +1,4 @@
 # Early clock taps for the SRAMs and register files (release 1.2)
-#
-# The fakeram and fakeregfile models ask 50 ps of hold at every input, at
-# every corner, while a flop launches its data some 20 ps after its clock at
-# the fast corner. On leaves of the register tree their inputs miss hold by
-# up to 20 ps before repair, and hold repair then buffers data and address
-# nets, often on trunks that also feed setup-critical logic. Their inputs
-# have over 300 ps of setup slack at the slow corner, their read data little.
-#
-# The tree builder gives each macro clock pin a leaf buffer of its own beside
-# the pin. That buffer's input is moved up the branch, one net at a time, to
-# the lowest net from which the pin's clock comes SRAM_CLOCK_OFFSET_PS or more
-# before the mean arrival at the registers, at the fast corner, and the buffer
-# moves beside the tree buffer on that net. A leaf net that also clocks
-# registers gets a new buffer of the leaf buffer's size for the macro's pins
-# instead.
-# Sourced in the clock-tree stage, after the tree is built and the SDC is read.
 
 proc ::sram_clock_arrival {iterm} {
   set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
@@ -113,12 +97,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each level up in turn, for every tap still late, up to SRAM_CLOCK_LEVELS:
-# the macro's buffer moves beside the tree buffer that the net feeds, so that
-# the net gains one buffer input and the strong leaf buffer drives the wire
-# to the macro. A wire from the net itself loaded the tree: on a trial the
-# registers' mean moved 7 ps later at the fast corner, and the port registers
-# under the loaded nets 28 ps off the mean at the slow corner.
+# One level up at a time for every tap still late. The leaf buffer moves
+# beside the tree buffer that the net feeds, because a wire from the net
+# itself to the macro loads the tree.
 proc ::sram_clock_move {buffer level} {
   lassign $level net anchor
   set input [$buffer findITerm A]
