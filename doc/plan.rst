@@ -417,11 +417,17 @@ registers at the fast corner, and at most two nets up. This applies to the
 ``rclk``), and not to the sensor. Higher nets span more of the die, and their
 wires to the macros load the tree more than they gain: in an experiment that
 went up to four nets, the registers' mean moved 48 ps later at the fast
-corner. The buffer stays
-where it is, so the only new wire belongs to the branch net. The advance
-does not clear every input for every launching flop, so the clock-tree stage
-reports the hold slack of every macro input before repair, and the inputs
-still short get repair cells on their own branch.
+corner. The leaf buffer is moved beside the tree buffer that its new net
+feeds, so the net gains only one buffer input and the leaf buffer drives the
+long wire to the macro. On the fourth trial the macro's pin hung on the
+branch net by a wire of its own, which loaded the tree: the registers' mean
+moved 7 ps later at the fast corner, and port registers lay 28 ps off the
+mean (hold recovery run record, Causes and fixes). Where a macro's leaf net
+also clocks registers, the macro's pins get a new buffer of the leaf
+buffer's size, and that buffer is moved instead. The advance does not clear
+every input for every launching flop, so the clock-tree stage reports the
+hold slack of every macro input before repair, and the inputs still short
+get repair cells on their own branch.
 
 The offset is intended, and the 1.2 clock check bars it at each corner with
 its own target and tolerance. The shared clock check of 1.0 is unchanged in
@@ -460,10 +466,20 @@ later, while one LVT buffer there brought the whole group in. Buffers whose
 subtree clocks a macro, and the macro taps, are not touched, so that the
 macro offsets stay.
 
+The port registers are found in the netlist, forward from every data input
+and backward from every output through cells without a clock pin. The
+clocks, the resets, ``test_mode``, ``scan_en`` and the scan ports are left
+out, since the scan order picks the registers of the scan ports. A try is
+scored over every port register at both corners by the worst excess over the
+band, times 100, plus the sum of the excesses, so the worst excess weighs
+most. A try that takes the slew at the leaf's clock pins
+over 45 ps is not kept, and a leaf that no try improves is left as it is.
+
 The scan ports are port paths in shift mode. Each chain now begins on the
 flop nearest its ``scan_in`` buffer and ends on the one nearest its
 ``scan_out`` buffer among the flops clocked within 4 ps of the mean at both
-corners (Scan).
+corners (Scan). A chain without such a flop takes the one nearest the mean,
+and a synchronizer's stages never end a chain.
 
 Scan
 ~~~~
