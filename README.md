@@ -84,8 +84,8 @@ Open or not judged (release notes of 1.2, Open):
 ## Building
 
 `make test` is the test command and what CI runs, and `doc/flow.rst` describes
-every build and check target and what the build needs. The project's sign-off
-is the installed `signoff` command. The synthesis, layout, simulation and
+every build and check target and what the build needs. The project needs the
+installed `signoff` command, which is its sign-off. The synthesis, layout, simulation and
 equivalence tools are named in `tools/README.rst`, with their versions and the
 steps they run. The slice plan, the interface specification, the integration
 notes and the review findings are in `doc/`, and the layout runs in `runs/`.
