@@ -190,11 +190,9 @@ rebuild of 1.0 and 1.1:
   target was not run again from a fresh clone.
 - ``make signoff`` from a fresh clone last ran on commit 1bebe0c, where 1.0
   and 1.1 gave SIGNOFF PASS with their records (21 of 21 each). The commits
-  since then change the 1.2 variant, its views, records and documents, a
-  report target, and the functional constraints, which read ``CLK_PERIOD_PS``
-  only when the build sets it, and none of the three builds does. The builds
-  of 1.0 and 1.1 are therefore as they were. ``make signoff`` was not run
-  again from a fresh clone.
+  since then change the 1.2 variant, its views, records and documents, and a
+  report target. The builds of 1.0 and 1.1 are therefore as they were.
+  ``make signoff`` was not run again from a fresh clone at release 1.2.
 
 Open
 ----
