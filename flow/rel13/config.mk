@@ -11,3 +11,11 @@ export CLK_PERIOD_PS = 832
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rel13/ackee_dir_func.sdc
 export ECO_MODES = func $(SDC_FILE) \
                    shift $(PROJECT_ROOT)/constraints/ackee_dir_shift.sdc
+
+# Clock tree
+# At 832 ps the tree builder picks the SLVT buffer family on its own, which
+# made the tree 109 ps faster than 1.2's, and the top is balanced to 1.2's.
+export CTS_ARGS = -max_skew 40 -repair_clock_nets \
+  -buf_list {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
