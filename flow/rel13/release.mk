@@ -42,9 +42,11 @@ rel13-layout: rel13-synth
 rel13-place: rel13-synth
 	$(REL13_FLOW) place
 
-# What CI runs of the layout: the 1.3 flow to global placement, its
-# equivalence with the 1.1 RTL, the early sign-off run and the floorplan check
+# What CI runs of 1.3: the bench at 1.2 GHz on the 1.1 RTL, then the flow to
+# global placement, its equivalence with the 1.1 RTL, the early sign-off run
+# and the floorplan check. Coverage and mutants are 1.1's (make eco-function).
 rel13-ci: rel13-synth
+	signoff run $(REL13_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/rel13-function
 	$(REL13_FLOW) equivalence early check-floorplan
 
 # Every part runs even when an earlier one fails; the target fails if any did.
