@@ -18,8 +18,11 @@ HANDOFF_CORNERS := SS TT FF
 # Clock tree arcs of the timing models: as the layout tool writes them (the
 # earliest and latest clock pin, macros included), or with mean the
 # registers' mean early and late arrival (release 1.2, whose SRAMs are
-# clocked early on purpose)
+# clocked early on purpose). The 1.2 arcs lack the derates of the model's
+# own tables, and derated-mean sets them to the derated mean instead.
 HANDOFF_TREE_ARCS ?=
+handoff_tree_option = $(if $(filter mean,$(HANDOFF_TREE_ARCS)),--tree-offsets $(HANDOFF_WORK)/tree_offsets_$(1).txt,$(if \
+  $(filter derated-mean,$(HANDOFF_TREE_ARCS)),--tree-arcs $(HANDOFF_WORK)/tree_arcs_$(1).txt))
 HANDOFF_MODES := func shift
 COMMITTED_VIEWS := views/$(DESIGN_NAME)
 HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
@@ -79,9 +82,10 @@ handoff-views:
 	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/model_$$corner.sdc \
 	    HANDOFF_RAW_LIB=$(abspath $(HANDOFF_WORK))/raw_$$corner.lib \
 	    HANDOFF_TREE_OFFSETS=$(abspath $(HANDOFF_WORK))/tree_offsets_$$corner.txt \
+	    HANDOFF_TREE_TARGETS=$(abspath $(HANDOFF_WORK))/tree_arcs_$$corner.txt \
 	    HANDOFF_TREE_ARCS=$(HANDOFF_TREE_ARCS)) || exit 1; \
 	  python3 scripts/handoff_views --design $(DESIGN_NAME) liberty --raw $(HANDOFF_WORK)/raw_$$corner.lib \
-	    $(if $(HANDOFF_TREE_ARCS),--tree-offsets $(HANDOFF_WORK)/tree_offsets_$$corner.txt) \
+	    $(call handoff_tree_option,$$corner) \
 	    --corner $$corner --out $(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done; \
 	echo "handoff: reserved M7 tracks in the DEF and the abstract"; \
@@ -177,3 +181,4 @@ model-check-selftest:
 	  echo "model_check did not reject the SS model given as the FF one (exit $$status)"; exit 1; \
 	fi; \
 	echo "model_check rejected the SS model given as the FF one, as it must"
+

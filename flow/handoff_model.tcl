@@ -14,9 +14,18 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$::env(HANDOFF_CORNER) \
 # to 60 ps early. With HANDOFF_TREE_ARCS = mean, the offsets written here
 # move both arcs in the Liberty step to the registers' mean early and late
 # arrival, which is what a top balanced to the mean gives them.
-if {$::env(HANDOFF_TREE_ARCS) eq "mean"} {
+#
+# The layout tool writes the arcs without the on-chip variation derates, which
+# the arrivals here and the model's own tables carry, so mean leaves the min
+# arc late and the max arc early and every port check through the model
+# pessimistic. With derated-mean the arcs are set to the derated mean itself.
+set tree_arcs $::env(HANDOFF_TREE_ARCS)
+if {$tree_arcs ni {"" mean derated-mean}} {
+  error "HANDOFF_TREE_ARCS is $tree_arcs: empty, mean or derated-mean"
+}
+if {$tree_arcs in {mean derated-mean}} {
   set block [ord::get_db_block]
-  set stream [open $::env(HANDOFF_TREE_OFFSETS) w]
+  set stream [open [expr {$tree_arcs eq "mean" ? $::env(HANDOFF_TREE_OFFSETS) : $::env(HANDOFF_TREE_TARGETS)}] w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach edge {rise fall} {
@@ -41,7 +50,12 @@ if {$::env(HANDOFF_TREE_ARCS) eq "mean"} {
       }
       set min_arc [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
       set max_arc [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-      puts $stream [format "%s %s %.2f %.2f" $name $edge [expr {$min_arc - $earliest}] [expr {$max_arc - $latest}]]
+      if {$tree_arcs eq "mean"} {
+        puts $stream [format "%s %s %.2f %.2f" $name $edge [expr {$min_arc - $earliest}] [expr {$max_arc - $latest}]]
+      } else {
+        set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+        puts $stream [format "%s %s %.2f %.2f" $name $edge [expr {$min_arc - $edge_time}] [expr {$max_arc - $edge_time}]]
+      }
     }
   }
   close $stream
