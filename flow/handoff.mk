@@ -125,8 +125,11 @@ MODEL_CHECK_DIR ?= build/model_check
 MODEL_CHECK_CORNERS ?= SS TT FF
 MODEL_CHECK_MODES := func shift
 MODEL_CHECK_THREADS ?= 4
+# Options of the table, for example --no-false-violations: a model must not
+# read a violation at a port group that flat timing meets
+MODEL_CHECK_TABLE_OPTIONS ?=
 
-.PHONY: model-check model-check-selftest
+.PHONY: model-check model-check-selftest model-check-violations-selftest
 
 # A corner's model is its view unless MODEL_CHECK_LIB_<corner> names another.
 model_check_lib = $(or $(MODEL_CHECK_LIB_$(1)),$(MODEL_CHECK_VIEWS)/lib/$(DESIGN_NAME)_$(1).lib)
@@ -164,7 +167,7 @@ model_check = for input in $(MODEL_CHECK_DB) $(foreach corner,$(MODEL_CHECK_CORN
   rm -rf $(MODEL_CHECK_DIR); mkdir -p $(MODEL_CHECK_DIR); \
   $(foreach corner,$(MODEL_CHECK_CORNERS),$(call model_corner,$(corner));) \
   python3 scripts/model_check --design $(DESIGN_NAME) table --dir $(MODEL_CHECK_DIR) \
-    --corners $(MODEL_CHECK_CORNERS) --modes $(MODEL_CHECK_MODES) > $(1); status=$$?; cat $(1)
+    --corners $(MODEL_CHECK_CORNERS) --modes $(MODEL_CHECK_MODES) $(MODEL_CHECK_TABLE_OPTIONS) > $(1); status=$$?; cat $(1)
 
 model-check:
 	@$(call model_check,$(MODEL_CHECK_DIR)/model_check.txt); exit $$status
@@ -182,3 +185,19 @@ model-check-selftest:
 	fi; \
 	echo "model_check rejected the SS model given as the FF one, as it must"
 
+# The released 1.2 FF model reads hold violations at the dev and rsp inputs,
+# which flat timing meets, so --no-false-violations must fail it there.
+MODEL_CHECK_BAD_DB ?= $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/rel12/6_final.odb
+MODEL_CHECK_BAD_VIEWS ?= build/handoff-rel12
+model-check-violations-selftest: MODEL_CHECK_DIR = build/model_check_violations_bad
+model-check-violations-selftest: MODEL_CHECK_CORNERS = FF
+model-check-violations-selftest: MODEL_CHECK_DB = $(MODEL_CHECK_BAD_DB)
+model-check-violations-selftest: MODEL_CHECK_VIEWS = $(MODEL_CHECK_BAD_VIEWS)
+model-check-violations-selftest: MODEL_CHECK_TABLE_OPTIONS = --no-false-violations
+model-check-violations-selftest:
+	@$(call model_check,$(MODEL_CHECK_DIR)/model_check.txt); \
+	if [ $$status -ne 1 ] || [ "$$(tail -1 $(MODEL_CHECK_DIR)/model_check.txt)" != "model_check: FAIL" ] \
+	    || ! grep -q "^FAIL FF func dev input hold slack: the model reads a violation" $(MODEL_CHECK_DIR)/model_check.txt; then \
+	  echo "model_check did not reject the 1.2 FF model's hold violations at dev (exit $$status)"; exit 1; \
+	fi; \
+	echo "model_check rejected the 1.2 FF model's hold violations at dev, as it must"

@@ -63,9 +63,9 @@ if {$mode eq "func"} {
   set groups {scan scan_*}
 }
 
-proc worst_slack {ports side} {
+proc worst_slack {ports side {way -from}} {
   set worst ""
-  foreach end [find_timing_paths -from $ports -path_delay $side -group_path_count 1] {
+  foreach end [find_timing_paths $way $ports -path_delay $side -group_path_count 1] {
     set slack [get_property $end slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $end startpoint]] \
@@ -118,6 +118,10 @@ foreach {group pattern} $groups {
     foreach {check side} {latest max earliest min} {
       set extreme [extreme_arrival $outputs $side]
       puts $stream "$group $check [expr {$extreme eq "" ? "none" : [join $extreme]}]"
+    }
+    foreach {check side} {output-setup max output-hold min} {
+      set worst [worst_slack $outputs $side -to]
+      puts $stream "$group $check [expr {$worst eq "" ? "none" : [join $worst]}]"
     }
   }
 }
