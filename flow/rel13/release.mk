@@ -18,7 +18,7 @@ REL13_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(REL13_
 REL13_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(REL13_NAME)
 REL13_HANDOFF := HANDOFF_DB=$(REL13_RESULTS)/6_final.odb HANDOFF_DEF=$(REL13_RESULTS)/6_final.def \
   HANDOFF_NETLIST=$(REL13_RESULTS)/6_final.v HANDOFF_GDS=$(REL13_RESULTS)/6_final.gds \
-  HANDOFF_DIR=build/handoff-rel13 COMMITTED_VIEWS=views/$(REL13_NAME) HANDOFF_TREE_ARCS=mean \
+  HANDOFF_DIR=build/handoff-rel13 COMMITTED_VIEWS=views/$(REL13_NAME) HANDOFF_TREE_ARCS=derated-mean \
   SDC_func=$(REL13_SDC) CLK_PERIOD_PS=$(REL13_PERIOD_PS)
 REL13_SYNTH_DIR := build/rel13/synth
 REL13_SYNTH_NETLIST := $(REL13_SYNTH_DIR)/$(DESIGN_NAME).v
@@ -64,12 +64,14 @@ rel13-signoff: rel13-layout rel13-references
 # what 1.2's own checks read from 1.0 and 1.1 (bad cases)
 rel13-references: rel12-references
 	@$(MAKE) --no-print-directory rel12-layout
+	@test -f build/handoff-rel12/lib/$(DESIGN_NAME)_FF.lib || $(MAKE) --no-print-directory rel12-handoff-views
 
 # Own checks on the 1.3 layout
 # The RTL is 1.1's, so the reset run is the ECO's.
 REL13_OWN_CHECKS := eco-reset-x rel13-scan-shift scan-shift-selftest rel13-check-floorplan \
   check-floorplan-chains-selftest rel13-checks checks-selftest rel13-check-clocks rel13-check-clocks-selftest \
-  rel13-hold-cells check-hold-cells-selftest rel13-model-check rel13-model-check-selftest
+  rel13-hold-cells check-hold-cells-selftest rel13-model-check rel13-model-check-selftest \
+  model-check-violations-selftest
 
 rel13-own-checks:
 	@failed=""; \
@@ -100,9 +102,11 @@ rel13-hold-cells:
 
 # Views and records
 # The model check times the layout flat and through its views at each port
-# group; its self-test gives the SS view as the FF one, which must fail.
+# group, and fails where a model reads a violation that flat timing meets; its
+# self-tests give the SS view as the FF one, and 1.2's FF view, which must fail.
 rel13-model-check:
-	@$(MAKE) --no-print-directory model-check $(REL13_HANDOFF) MODEL_CHECK_DIR=build/model_check-rel13
+	@$(MAKE) --no-print-directory model-check $(REL13_HANDOFF) MODEL_CHECK_DIR=build/model_check-rel13 \
+	  MODEL_CHECK_TABLE_OPTIONS=--no-false-violations
 
 rel13-model-check-selftest:
 	@$(MAKE) --no-print-directory model-check-selftest $(REL13_HANDOFF) MODEL_CHECK_DIR=build/model_check-rel13-bad
