@@ -8,6 +8,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set started [clock seconds]
 
+# Reference pins of the port budgets, one line for each clock of the mode
+proc report_reference_pins {mode} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    if {[dict exists $words -reference_pin]} {
+      puts "eco: reference pin for $name (mode $mode): [get_full_name [dict get $words -reference_pin]]"
+    }
+  }
+}
+
 # Modes
 # The first mode takes over the scenes of the flow's corners, and every
 # further mode gets one scene per corner. The port budgets need the built
@@ -26,6 +37,9 @@ foreach {mode sdc} $::env(ECO_MODES) {
   }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  if {[env_var_equals ECO_REFERENCE_AFTER_EXTRACTION 1]} {
+    report_reference_pins $mode
+  }
 }
 
 # Cut resistance
@@ -46,6 +60,20 @@ proc extract_all_scenes {scenes} {
   write_spef $spef
   foreach scene [dict keys $scenes] {
     read_spef -corner $scene $spef
+  }
+
+  # Port budgets on extracted wires
+  # at_mean_arrival picks the budgets' reference pin when an SDC is read, and
+  # the modes were read before any extraction, on wires without parasitics.
+  # Sign-off picks on extracted wires, so with ECO_REFERENCE_AFTER_EXTRACTION=1
+  # every mode's SDC is read again after each extraction.
+  if {[env_var_equals ECO_REFERENCE_AFTER_EXTRACTION 1]} {
+    foreach {mode sdc} $::env(ECO_MODES) {
+      set_mode $mode
+      read_sdc $sdc
+      set_propagated_clock [all_clocks]
+      report_reference_pins $mode
+    }
   }
 }
 
