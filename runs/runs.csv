@@ -38,3 +38,4 @@ rel12-trial-7 (port registers' leaves: size steps; chain ends at the mean),2026-
 rel12-trial-8 (mean without macro pins),2026-12-24,716cb35 work tree,5_4_eco (ECO stage report only; 19.1 ps late at the tree stage),18.1,0,6.8,0,,
 rel12-trial-10 (threshold-voltage steps as well),2026-12-24,d504fd2,6_final (make rel12-signoff: whole sign-off run; 1292 hold cells; port skew 9.5 ps; rebuilt and the pending row failed as expected),26.1,0,2.4,0,0,14171
 release-1.2 make rel12-signoff (fresh clone),2026-12-24,470595b,6_final (views equal to the committed ones; 30 passed; frozen could not run without 1.1's DEF; fixed by make rel12-references in 96a3a1d; frozen then passed in the same clone),26.1,0,2.4,0,0,14171
+eco-4-reference-pick (ECO stage with ECO_REFERENCE_AFTER_EXTRACTION=1 on the 1.2 routed database; 4 hold buffers),2026-12-24,e4c10e2,5_4_eco (ECO stage report only; sign-off not run),17.7,0,5.9,,0,
