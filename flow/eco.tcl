@@ -56,8 +56,24 @@ define_process_corner -ext_model_index 0 X
 
 proc extract_all_scenes {scenes} {
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[env_var_equals ECO_EXTRACTION openroad]} {
+    # Extraction by OpenROAD
+    # On the same wires this session's extraction reads trunk clock nets up
+    # to 10% lighter and leaf nets up to 21% heavier than OpenROAD's, which
+    # sign-off runs, and moves hold by 3 ps. With ECO_EXTRACTION=openroad the
+    # database is written as DEF and extracted by OpenROAD in a process of
+    # its own, on one thread as sign-off runs it.
+    set log $::env(LOG_DIR)/5_4_eco_extract.log
+    write_def $::env(RESULTS_DIR)/5_4_eco.def
+    file delete $spef
+    if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $::env(FLOW_DIR)/eco_extract.tcl >& $log}]
+        || ![file exists $spef]} {
+      error "ECO: OpenROAD wrote no parasitics, see $log"
+    }
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach scene [dict keys $scenes] {
     read_spef -corner $scene $spef
   }

@@ -75,7 +75,7 @@ stage_5_1_grt := flow/fastroute.tcl \
   $(variant_stage_5_1_grt)
 stage_5_2_route := flow/reserve_m7.tcl \
   $(variant_stage_5_2_route)
-stage_5_4_eco := flow/eco.tcl constraints/ackee_dir_shift.sdc \
+stage_5_4_eco := flow/eco.tcl flow/eco_extract.tcl constraints/ackee_dir_shift.sdc \
   $(variant_stage_5_4_eco)
 stage_6_1_fill := flow/final_pre.tcl \
   $(variant_stage_6_1_fill)
