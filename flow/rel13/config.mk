@@ -13,9 +13,21 @@ export ECO_MODES = func $(SDC_FILE) \
                    shift $(PROJECT_ROOT)/constraints/ackee_dir_shift.sdc
 
 # Clock tree
-# At 832 ps the tree builder picks the SLVT buffer family on its own, which
-# made the tree 109 ps faster than 1.2's, and the top is balanced to 1.2's.
-export CTS_ARGS = -max_skew 40 -repair_clock_nets \
+# At 832 ps the tree builder picks the SLVT buffer family and a sharper slew
+# at the registers on its own, which made the tree 109 ps faster than 1.2's
+# and 35% more power. The top is balanced to 1.2's tree, so it keeps 1.2's
+# RVT buffers, and a slew of 55 ps at the registers at SS (1.2: up to 46 ps)
+# halves the buffers for the power budget.
+export CTS_ARGS = -max_skew 40 -repair_clock_nets -max_slew 55 \
   -buf_list {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# Global route: repair as in 1.2, then cells with slack to spare go back to
+# higher threshold voltages (vt_recovery.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(REL13_DIR)/grt_post.tcl
+export VT_RECOVERY_FLOORS_PS = 150 100 70 50 40 30 22
+export VT_RECOVERY_GUARD_PS = 6
+
+# Post-route ECO: the routed layout is extracted as sign-off extracts it
+export ECO_EXTRACTION = openroad

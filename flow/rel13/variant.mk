@@ -14,4 +14,4 @@ FLOW_HOLD_REPAIR_ARGS := $(PNR_HOLD_MISSED_ONLY)
 variant_stage_2_1_floorplan := flow/rel12/config.mk flow/rel12/variant.mk flow/rel13/config.mk flow/rel13/variant.mk
 variant_stage_4_1_cts := flow/rel12/cts_post.tcl flow/rel12/sram_clock.tcl flow/rel12/port_clocks.tcl flow/rel12/scan_order.tcl \
   flow/rel12/hold_classes.tcl
-variant_stage_5_1_grt := flow/rel12/grt_post.tcl
+variant_stage_5_1_grt := flow/rel12/grt_post.tcl flow/rel13/grt_post.tcl flow/rel13/vt_recovery.tcl

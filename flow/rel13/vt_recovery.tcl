@@ -1,0 +1,69 @@
+# Threshold-voltage recovery after global route (release 1.3)
+# Cells off the critical paths go one threshold voltage up (SLVT to LVT, LVT
+# to RVT) while their worst setup slack stays above the pass's floor, in
+# passes from a high floor down, so that a path whose cells all step still
+# keeps slack. After each pass the cells that now sit on a path under the
+# guard go back, so that the setup repair after it has little to undo. The
+# clock network is left as it is.
+proc vt_recovery_step {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} next]} {
+    return $next
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} next]} {
+    return $next
+  }
+  return ""
+}
+
+proc vt_output_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc vt_recovery_pass {floor guard} {
+  set stepped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set next [vt_recovery_step [[$inst getMaster] getName]]
+    if {$next eq ""} continue
+    set cell [get_cells -quiet [$inst getName]]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] == 0} continue
+    set clocked 0
+    set worst 1e9
+    foreach pin $outputs {
+      if {[get_property $pin is_clock]} {
+        set clocked 1
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$clocked || $worst <= $floor} continue
+    set library_cell [get_lib_cells -quiet */$next]
+    if {[llength $library_cell] == 0} continue
+    lappend stepped $cell [[$inst getMaster] getName]
+    replace_cell $cell [lindex $library_cell 0]
+  }
+  set undone 0
+  foreach {cell master} $stepped {
+    if {[vt_output_slack $cell] < $guard} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr undone
+    }
+  }
+  puts [format "vt_recovery: floor %g ps, %d cells stepped, %d back under the %g ps guard, worst setup slack %.1f ps" \
+    $floor [expr {[llength $stepped] / 2}] $undone $guard [worst_slack -max]]
+}
+
+estimate_parasitics -global_routing
+foreach floor $::env(VT_RECOVERY_FLOORS_PS) {
+  vt_recovery_pass $floor $::env(VT_RECOVERY_GUARD_PS)
+}
