@@ -26,7 +26,7 @@ REL13_SYNTH_NETLIST := $(REL13_SYNTH_DIR)/$(DESIGN_NAME).v
 .PHONY: rel13-synth rel13-references rel13-layout rel13-place rel13-ci rel13-signoff rel13-own-checks \
   rel13-scan-shift rel13-check-floorplan rel13-checks rel13-hold-cells rel13-model-check rel13-model-check-selftest \
   rel13-handoff-views rel13-handoff-update rel13-picture rel13-timing-excerpt rel13-sensor-reports \
-  rel13-record-sensor-reports
+  rel13-record-sensor-reports rel13-hold-correlation rel13-hold-correlation-selftest
 
 # Synthesis
 # The RTL is 1.1's (make eco-sources), built again for the shorter clock.
@@ -71,7 +71,7 @@ rel13-references: rel12-references
 REL13_OWN_CHECKS := eco-reset-x rel13-scan-shift scan-shift-selftest rel13-check-floorplan \
   check-floorplan-chains-selftest rel13-checks checks-selftest rel13-check-clocks rel13-check-clocks-selftest \
   rel13-hold-cells check-hold-cells-selftest rel13-model-check rel13-model-check-selftest \
-  model-check-violations-selftest
+  model-check-violations-selftest rel13-hold-correlation rel13-hold-correlation-selftest
 
 rel13-own-checks:
 	@failed=""; \
@@ -134,3 +134,14 @@ rel13-sensor-reports:
 rel13-record-sensor-reports:
 	@$(MAKE) --no-print-directory record-sensor-reports REPORT_RUN_DIR=$(REL13_SIGNOFF_RUN) \
 	  REPORTS_DIR=build/reports-rel13 RECORD_SUFFIX=-rel13 RUN="$(RUN)"
+
+# The ECO stage's worst hold at FF against sign-off's, within 1 ps in each
+# mode. The bad case is 1.2's stage report and sign-off figures, 2.7 ps apart.
+rel13-hold-correlation:
+	@mkdir -p $(REL13_CHECKS_DIR)
+	@python3 scripts/check_hold_correlation --eco-report $(REL13_REPORTS)/5_4_eco.rpt --signoff-run $(REL13_SIGNOFF_RUN) \
+	  > $(REL13_CHECKS_DIR)/check_hold_correlation.txt; status=$$?; cat $(REL13_CHECKS_DIR)/check_hold_correlation.txt; exit $$status
+
+rel13-hold-correlation-selftest:
+	@$(call reject,check_hold_correlation,--eco-report tests/cases/check_hold_correlation_bad/5_4_eco.rpt \
+	  --signoff-run tests/cases/check_hold_correlation_bad)
