@@ -365,3 +365,107 @@ the run record of the recovery gives the figures of the covering runs.
        mean where a step helps, and each chain begins and ends on a flop
        within 4 ps of the mean (Plan, Port registers).
      - 1.2 trial 10, sign-off goals (port skew)
+
+Review of the speed grade of release 1.3
+----------------------------------------
+
+The speed-grade plan (Plan, Speed grade of release 1.3) was reviewed after the
+first trial layouts and before the first whole sign-off run of 1.3, by a
+reviewer who had only the requirements, the release's targets and the plan,
+and read the 1.2 sign-off reports and the first 1.3 stage reports to
+recompute figures. Three findings were serious. The run record of the speed
+grade gives the figures of the covering runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The power budget was nearly spent before any change. Of 1.2's
+       150.74 mW, the cells' dynamic power is 29.7 mW and their leakage
+       0.56 mW, so the unchanged 1.2 netlist at 832 ps comes to about
+       169.8 mW, 0.4 mW under the goal of 170.2 mW. The 1.1 area that the
+       plan allowed costs about 1.4 mW at 832 ps, and an SLVT share up to
+       half of the limit about 0.9 mW of leakage. Leakage is 1.9% of the
+       cells' power, not a large part.
+     - serious
+     - Power is measured on every trial layout. The clock tree keeps 1.2's
+       buffer family, and cells off the critical paths go back to higher
+       threshold voltages after global route (Plan, Clocks and power).
+     - 1.3 trials 2 to 5, sign-off power
+   * - DR-38
+     - Sign-off picks the register that the port budgets count from at each
+       corner (at FF a register behind a clock gate), while the flow's ECO
+       stage picks one per mode before extraction. A port hold miss at FF
+       could then read as met in the flow, against the goal of reading hold
+       within 1 ps of sign-off.
+     - serious
+     - The ECO stage extracts the routed layout as sign-off does (OpenROAD
+       from the DEF), and its pick on those wires reads the worst FF hold
+       endpoints within 0.1 ps of sign-off on the 1.2 layout. Leaving the
+       pick before extraction, as it is, was closer than a pick per mode
+       after it (run record of the ECO extraction). An own check holds the
+       stage's worst FF hold to sign-off's within 1 ps in each mode.
+     - ECO extraction run record, ``check_hold_correlation`` on 1.3
+   * - DR-39
+     - The budget table left out the hub-to-bank paths, the second worst
+       group of 1.2: ``own_key_diff`` from the recall tables' ``offer_key``
+       (+38.9 ps at 1 GHz, -129 ps at 832 ps), from ``write_row`` (-126 ps)
+       and ``barrier`` from ``forward`` (-119 ps). None of the listed fixes
+       touches them, and the first 1.3 placement's worst path (bank result
+       to the recall tables' ``offer_valid``, -176 ps) was missing too.
+     - serious
+     - The table is rebuilt from every endpoint group of the 1.2 sign-off
+       run. Synthesis at 832 ps is the first fix for every group. An RTL
+       change for the victim select was held back until a stage missed,
+       and none did.
+     - 1.3 trial 2, whole sign-off run (every group met)
+   * - DR-40
+     - The clock-gate row described the wrong path. The worst enable starts
+       at ``host_q`` (the bank-select bit) and runs through the bank room
+       and the allocation to ``entry_write``; there is no recall compare on
+       it. There are 16 hold-queue gates, their clock pins sit about 77 ps
+       before their registers at FF, and the reorder-buffer and device-hold
+       gates (-6 and -7 ps at 832 ps) were not listed.
+     - minor
+     - The row is corrected and the candidate dropped. Every gate enable is
+       repaired as a path; the gates stay one per entry.
+     - 1.3 whole sign-off run (``ENA`` pins met)
+   * - DR-41
+     - The plan said flops and clock buffers stay RVT, but repair already
+       gave 1.2 LVT and SLVT flops, and at 832 ps the tree builder chose
+       the SLVT buffer family by itself, so the mean insertion fell to
+       218 ps.
+     - minor
+     - The tree gets 1.2's RVT buffer list. The text says that repair may
+       swap flops.
+     - 1.3 trial 3, clock check
+   * - DR-42
+     - Macro clock offsets taken from the layout they check cannot fail on
+       that layout.
+     - minor
+     - Kept as the release asks, since the offsets follow the new tree. The
+       1.3 targets are the first 1.3 layout's means, which lie within 1.2's
+       bands of 1.2's targets, so a rebuild that moves a tap or the tree
+       under the macros still fails. The check's own bad case (1.1's
+       layout) fails it.
+     - ``rel13-check-clocks`` and its self-test
+   * - DR-43
+     - The recall check compares a request with 32 outstanding entries
+       (8 a head), not 64.
+     - minor
+     - Text corrected.
+     - none needed
+   * - DR-44
+     - The register test cannot run with a 10 ns register clock at 832 ps:
+       the bench needs a copy round of 7 register cycles to be whole core
+       cycles (84.1 cycles).
+     - minor
+     - That run uses a 10.816 ns register clock (91 core cycles); the
+       others keep 10 ns. The release notes say so.
+     - 1.3 bench (``test=registers,err_clear``)

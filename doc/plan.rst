@@ -574,10 +574,11 @@ register clock, scan shift, the SLVT share and the IR limits are unchanged.
 Budgets at 832 ps
 ~~~~~~~~~~~~~~~~~
 
-The table takes the worst sign-off setup slack of each stage of the 1.2
-layout at 1 GHz (the whole sign-off run of commit d504fd2) and subtracts
+The table takes the worst sign-off setup slack of each endpoint group of the
+1.2 layout at 1 GHz (the whole sign-off run of commit d504fd2) and subtracts
 168 ps, which is what the 1.2 netlist would show at 832 ps. Every stage of
-the core misses by 50 to 140 ps.
+the core misses by 50 to 140 ps. The groups not listed have more slack than
+the last core row.
 
 .. list-table:: Critical stages of the 1.2 netlist at the 832 ps clock (SS)
    :header-rows: 1
@@ -620,13 +621,21 @@ the core misses by 50 to 140 ps.
    * - recall check (``host_q``, ``dev_q``)
      - +69.5
      - -98
-     - the compare of a registered request with all 64 outstanding recalls,
-       fanout 64
-   * - hold-queue clock-gate enables (``g_entry[*].u_gate``)
+     - the compare of a registered request with all 32 outstanding recalls
+       (8 a head)
+   * - bank results to the recall tables (``offer_valid``, ``wake_valid``)
+       and ``own_key_diff`` from the tables' ``offer_key``
+     - +38.9
+     - -129
+     - the offer compare, the victim select and the line compare between the
+       hub and the banks, with no parity on the way
+   * - hold-queue clock-gate enables (``g_entry[*].u_gate``, 16 gates)
      - +114.4
      - -54
-     - the match from the recall check into 32 enables, checked at the gate's
-       clock pin, which sits one tree level above its registers
+     - from ``host_q`` (the bank-select bit) through the bank room and the
+       allocation to ``entry_write``; the gate's clock pin comes about
+       77 ps before its registers at FF. The reorder-buffer and device-hold
+       gates are at -6 and -7 ps
    * - SRAM write data and address (50 ps setup)
      - +286.0
      - +118
@@ -654,13 +663,17 @@ misses.
 1. Synthesis at 832 ps, with the search that also tries the slower mapping
    and keeps the better netlist. The synthesis estimate then rebuilds the
    deep stages for the new clock.
-2. Timing repair with all three threshold voltages. RVT stays first, so flops,
-   clock buffers, taps and fill stay RVT, and repair swaps LVT and SLVT in
-   only along failing paths. We expect the SLVT cells in stage 4 beside the
-   macros, in the recall tables and in the input cones at the west and east
-   edges. The share is measured on the final layout by the SLVT check against
-   the specification's 35%, and repair needs no bar of its own while the
-   share stays under half of that.
+2. Timing repair with all three threshold voltages. RVT is named first, so
+   taps, fill and the flops that synthesis places are RVT, and repair swaps
+   LVT and SLVT in along failing paths, flops included. We expect the SLVT
+   cells in stage 4 beside the macros, in the recall tables and in the input
+   cones at the west and east edges. After global route, every cell whose
+   paths keep slack goes back up one threshold voltage at a time (SLVT to
+   LVT, LVT to RVT), in passes whose floor falls from 150 ps to 22 ps; a
+   cell that then sits on a path under 6 ps goes back. This spends the
+   slack that is not needed on leakage and internal power. The share is
+   measured on the final layout by the SLVT check against the
+   specification's 35%.
 3. Hold cells off setup paths. The SRAM inputs need 50 ps of hold, and where
    the macro taps leave them short, hold repair pads the net at its driver.
    On nets that also feed stage-4 logic (``write_row`` feeds both the macro's
@@ -675,9 +688,9 @@ misses.
    match rather than from its compare.
 
 The clock-gate enables get no change of their own. The gates stay one per
-hold-queue entry, each on its own leaf, and an enable that misses is
-repaired like any other path; a gate moved further up the tree would spend
-more of the period on the gate's earlier clock.
+hold-queue entry, and an enable that misses is repaired like any other path.
+A gate moved further up the tree would spend more of the period on the
+gate's earlier clock.
 
 Hold
 ~~~~
@@ -695,17 +708,49 @@ Clocks and power
 ~~~~~~~~~~~~~~~~
 
 The clock tree is built as in 1.2, with the macro taps, the port-register
-steps and the scan order on the leaves. The top is balanced to the mean
-insertion at the registers, so 1.3 keeps it within 10 ps of 1.2's at SS, TT
-and FF (323.5, 232.2 and 181.1 ps), and the largest offset of a port register
-from the mean within 16.3 ps. The macro offsets are measured on the first 1.3
-layout and become the targets of its clock check.
+steps and the scan order on the leaves. At 832 ps the tree builder picks the
+SLVT buffer family and a sharper slew at the registers by itself, which made
+the first 1.3 tree 109 ps faster than 1.2's and its power 35% higher. The 1.3
+tree is therefore built from 1.2's RVT buffers, with 1.2's slew of about
+45 ps at the registers. The top is balanced to the mean insertion at the
+registers, so 1.3 keeps it within 10 ps of 1.2's at SS, TT and FF (323.5,
+232.2 and 181.1 ps), and the largest offset of a port register from the mean
+within 16.3 ps. The macro offsets are measured on the first 1.3 layout and
+become the targets of its clock check.
 
 Power at the same energy per cycle as 1.2 gives the budget. Of 1.2's
 150.74 mW, the macros' fixed budgets of the specification are 53.26 mW, and
 the other 97.48 mW scale with the clock, so 1.3 may use 53.26 + 1.2 x 97.48 =
-170.2 mW. The SLVT cells raise leakage, which at SS is a large part of the
-cells' power and does not scale with the clock, so the SLVT share is held
-low rather than spent freely.
+170.2 mW. The table splits 1.2's figure by kind (its sign-off power run).
+The clock ratio is 1/0.832 = 1.202, and leakage does not scale, so the 1.2
+netlist itself would draw about 169.8 mW at 832 ps and leave 0.4 mW. Every
+added cell, faster threshold voltage or clock buffer must be paid for by
+recovery elsewhere.
 
-Area may grow to 1.1's: 14,996 um2 of cells and 102,896 placed cells.
+.. list-table:: Power of 1.2 at 1 GHz and its budget at 832 ps (mW, SS)
+   :header-rows: 1
+
+   * - Part
+     - 1.2
+     - scaled to 832 ps
+   * - macros' fixed budgets
+     - 53.26
+     - 53.26
+   * - macros' Liberty power (dynamic, leakage)
+     - 64.65, 2.58
+     - 77.71, 2.58
+   * - clock tree
+     - 6.00
+     - 7.21
+   * - flops and clock gates
+     - 15.77
+     - 18.94
+   * - other cells (dynamic, leakage)
+     - 8.00, 0.49
+     - 9.62, 0.49
+   * - total
+     - 150.74
+     - 169.81
+
+Area may grow to 1.1's: 14,996 um2 of cells and 102,896 placed cells, but
+each cell costs power, so the area is held near 1.2's.
