@@ -22,12 +22,19 @@ export CTS_ARGS = -max_skew 40 -repair_clock_nets -max_slew 55 \
   -buf_list {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+export POST_CTS_TCL = $(REL13_DIR)/cts_post.tcl
+export CLOCK_ROOT_BUFFER = BUFx6f_ASAP7_75t_R
 
 # Global route: repair as in 1.2, then cells with slack to spare go back to
 # higher threshold voltages (vt_recovery.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(REL13_DIR)/grt_post.tcl
-export VT_RECOVERY_FLOORS_PS = 150 100 70 50 40 30 22
+export VT_RECOVERY_FLOORS_PS = 150 100 70 50 40 30
 export VT_RECOVERY_GUARD_PS = 6
 
-# Post-route ECO: the routed layout is extracted as sign-off extracts it
+# Post-route ECO: the routed layout is extracted as sign-off extracts it, so
+# the stage reads setup as sign-off does, and the repair keeps 2 ps in hand
+# for the routing that follows it (1.3 layout with floors down to 22 ps:
+# -0.02 ps after two rounds with no margin).
 export ECO_EXTRACTION = openroad
+export ECO_SETUP_SLACK_MARGIN = 2
+export ECO_MAX_ROUNDS = 3
