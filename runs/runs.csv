@@ -39,3 +39,13 @@ rel12-trial-8 (mean without macro pins),2026-12-24,716cb35 work tree,5_4_eco (EC
 rel12-trial-10 (threshold-voltage steps as well),2026-12-24,d504fd2,6_final (make rel12-signoff: whole sign-off run; 1292 hold cells; port skew 9.5 ps; rebuilt and the pending row failed as expected),26.1,0,2.4,0,0,14171
 release-1.2 make rel12-signoff (fresh clone),2026-12-24,470595b,6_final (views equal to the committed ones; 30 passed; frozen could not run without 1.1's DEF; fixed by make rel12-references in 96a3a1d; frozen then passed in the same clone),26.1,0,2.4,0,0,14171
 eco-4-reference-pick (ECO stage with ECO_REFERENCE_AFTER_EXTRACTION=1 on the 1.2 routed database; 4 hold buffers),2026-12-24,e4c10e2,5_4_eco (ECO stage report only; sign-off not run),17.7,0,5.9,,0,
+rel13-trial-1 (1.1 RTL synthesized at 832 ps),2026-12-24,c13a7bb work tree,5_4_eco (ECO stage report; tree stage +13.9 ps; global route +5.1 ps),15.6,0,5.8,0,0,
+rel13-trial-2 (higher synthesis effort),2026-12-24,c28f412,6_final (whole sign-off run: latency 218 ps and power 171.71 mW missed; bench test=registers,err_clear stopped by the bench),25.3,0,5.7,0,0,14213
+rel13-trial-3 (tree from the RVT buffers),2026-12-24,550291f,6_final (sign-off power and slack groups; power 172.39 mW),3.6,0,6.5,0,,
+rel13-trial-4 (tree slew aim 37.5 ps; ECO stage extracts as sign-off),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 171.59 mW),17.7,0,5.3,0,,
+rel13-trial-5 (threshold-voltage recovery to 50 ps),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 171.07 mW),17.7,0,5.2,0,,
+rel13-trial-6 (tree slew 45 ps; recovery to 35 ps without guard),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 171.15 mW),21.9,0,5.6,0,,
+rel13-trial-7 (tree slew 45 ps; recovery to 50 ps),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 170.56 mW),11.7,0,7.2,0,,
+rel13-trial-8 (recovery to 22 ps with a 6 ps guard),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 170.36 mW),1.0,0,6.9,0,,
+rel13-trial-9 (tree slew 55 ps),2026-12-24,5868371,6_final (sign-off power and slack groups; power 169.58 mW; clock check: mean insertion 11 to 12 ps under 1.2's),0.9,0,5.6,0,,
+rel13-trial-10 (root buffer on clk),2026-12-24,work tree,5_4_eco (ECO stage missed setup by 0.02 ps after two rounds),-0.02,-0.02,5.6,0,0,

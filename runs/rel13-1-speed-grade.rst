@@ -1,0 +1,174 @@
+Release 1.3: speed-grade trials
+===============================
+
+Release 1.3 closes the 1.1 function at 832 ps in the flow variant ``rel13``
+(Plan, Speed grade of release 1.3). We judged each change at the clock-tree
+stage and at global route from the stages' logs, then routed it and read
+the ECO stage's report, and ran sign-off's power and slack groups on the
+routed trials that decided something:
+
+.. code-block:: text
+
+   make -f flow/flow.mk final FLOW_VARIANT=<trial variant> FLOW_THREADS=4 to 8
+   signoff run <trial copy of signoff/ackee_dir-rel13.toml> --only power,slack --out build/signoff/rel13-tN
+
+The trial variants were scratch copies of ``flow/rel13`` with one setting
+changed; every setting that was kept is now in ``flow/rel13/config.mk``.
+Slacks are in ps, power in mW at SS on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 9 12 12 9 9
+
+   * - Trial
+     - Change
+     - Tree stage
+     - Global route
+     - ECO stage, setup / hold
+     - Sign-off, setup / hold
+     - Power
+     - Mean insertion
+   * - 1
+     - 1.1 RTL synthesized at 832 ps, default effort (84,451 cells); the 1.2
+       flow otherwise
+     - +13.9
+     - +5.1
+     - +15.6 / +5.8
+     - not run
+     -
+     -
+   * - 2
+     - synthesis at the higher effort (81,266 cells)
+     - +15.5
+     - +11.8
+     - +16.4 / +5.0
+     - +25.3 / +5.7 (whole run)
+     - 171.71
+     - 218 ps
+   * - 3
+     - tree from 1.2's RVT buffer list
+     - +10.1
+     - not read
+     - +1.7 / +6.1
+     - +3.6 / +6.5
+     - 172.39
+     - tree 330 to 360 ps
+   * - 4
+     - tree slew aim 37.5 ps; ECO stage extracts as sign-off does
+     - not read
+     - +9.3
+     - +17.7 / +5.4
+     - +17.7 / +5.3
+     - 171.59
+     - tree 314 to 341 ps
+   * - 5
+     - threshold-voltage recovery after global route, floors 150 to 50 ps
+     - as 4
+     - +5.7
+     - +17.7 / +5.3
+     - +17.7 / +5.2
+     - 171.07
+     -
+   * - 6
+     - tree slew aim 45 ps; floors down to 35 ps, no guard
+     - +16.1
+     - +5.9
+     - +22.0 / +5.5
+     - +21.9 / +5.6
+     - 171.15
+     - tree 336 to 361 ps
+   * - 7
+     - as 6, floors down to 50 ps
+     - +16.1
+     - not read
+     - not read
+     - +11.7 / +7.2
+     - 170.56
+     -
+   * - 8
+     - as 7, floors down to 22 ps with a 6 ps guard
+     - +16.1
+     - +5.9
+     - +0.9 / +6.8
+     - +1.0 / +6.9
+     - 170.36
+     -
+   * - 9
+     - as 8, tree slew aim 55 ps
+     - +2.2
+     - +4.4
+     - +0.9 / +5.6
+     - met (slack group passed)
+     - 169.58
+     - tree 318 to 352 ps
+
+Timing
+------
+
+The 1.2 netlist was synthesized for 1000 ps, where synthesis met the clock
+with 4 ps to spare by its own estimate. Synthesized again for 832 ps, the
+same RTL met the new clock at every stage of the first trial, with no RTL
+change: the way parity became a tree of XOR gates, and the other deep stages
+were rebuilt in the same way. The higher synthesis effort (trial 2) gave
+3,200 fewer cells and 6 ps more at global route, and is kept. The worst
+sign-off setup path of trial 2 was ``own_key_diff`` after the SRAM
+(``g_bank[9]``, +25.3 ps), and no endpoint group of the plan's budget table
+missed.
+
+Clock tree
+----------
+
+Trial 2 failed the latency goal with 218 ps against 317.2 to 337.2 ps. The
+tree stage's log says why:
+
+.. code-block:: text
+
+   [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree
+   keeps to the families of BUFx10_ASAP7_75t_SL and CKINVDCx10_ASAP7_75t_L.
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 33.1 ps at the registers
+
+At 832 ps the tree builder chose the SLVT buffers and a sharper slew by
+itself (1.2: RVT, 37.5 ps). With 1.2's RVT buffers named (trial 3) the tree
+came back to 1.2's latency, but with 1,265 buffers against 1.2's 959 its
+power rose to 8.6 mW. A slew aim of 45 ps and then 55 ps at SS cut the
+buffers to 1,077 and 652 and the tree's power to 6.7 mW, for 14 ps of setup
+at the tree stage, which the repair recovered.
+
+Power
+-----
+
+Trial 2 drew 171.71 mW against the goal of 170.2 mW. The sign-off power
+report, summed by kind, put the excess in the clock tree (+0.9 mW over 1.2
+scaled to 832 ps) and in the other cells (+1.0 mW, half of it SLVT leakage).
+``repair_timing -recover_power`` changed nothing: each of its batches
+lowered the worst slack and was taken back whole (trial 4's global-route
+log). We therefore step cells ourselves (``flow/rel13/vt_recovery.tcl``):
+after the global-route repair, each cell whose worst setup slack at SS is
+above a floor goes one threshold voltage up, in passes from 150 ps down,
+and after each pass the cells now on a path under 6 ps go back. Without
+the guard (trial 6) the repair after it put most cells back. With floors
+down to 22 ps (trial 8) the SLVT share fell from 11.7% to 5.4%, the cells'
+leakage from 0.98 to 0.60 mW, and setup ended at +1.0 ps. Trial 9 put the
+smaller tree on top and reached 169.58 mW.
+
+Hold at FF
+----------
+
+The ECO stage of the 1.2 flow read hold up to 4 ps better than sign-off,
+because the layout tool's extraction gives the clock trunks less and the
+leaves more capacitance than sign-off's OpenROAD extraction of the same
+layout (run record of the ECO extraction). From trial 4 on the stage
+extracts with OpenROAD from the DEF, and it read the worst FF hold within
+0.1 ps of sign-off and setup within 0.1 ps on every trial since.
+
+What failed or was not run
+--------------------------
+
+- Trial 2's whole run also failed the bench at 1.2 GHz in the counter-clear
+  test (the bench's own error: 7 register cycles are not whole core cycles
+  at 10 ns), fixed by a 10.816 ns register clock for that test, and the
+  device-read rate of the workload (98.83%, goal 99%; see the release notes).
+- Trials 3 to 9 ran only sign-off's power and slack groups (trial 9 also
+  the clock group); the whole run is on the final layout.
+- Trial 1 and the trials on 4 threads were not repeated at 8 threads; the
+  final layout of ``make rel13-layout`` at 8 threads has trial 9's settings.
