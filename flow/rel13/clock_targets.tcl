@@ -7,11 +7,12 @@ set insertion_release 1.2
 set insertion_reference {SS 323.5 TT 232.2 FF 181.1}
 set insertion_tolerance 10
 
-# Macro clock offsets of the 1.3 layout, with the tolerance and band of 1.2.
-# Placeholders (1.2's) until the first 1.3 layout is measured.
-set offset_placeholders 1
+# Macro clock offsets of the 1.3 layout (its own clock check at commit
+# fc9ac41: means -60.5, -37.9 and -25.2 ps), with 1.2's tolerance and band.
+# They lie within 1.2's tolerance of 1.2's targets.
+set offset_placeholders 0
 set offset_targets {
-  SS {target -65.5 tolerance 15.0 band 30.0}
-  TT {target -43.8 tolerance 10.0 band 20.0}
-  FF {target -31.4 tolerance 8.0 band 16.0}
+  SS {target -60.5 tolerance 15.0 band 30.0}
+  TT {target -37.9 tolerance 10.0 band 20.0}
+  FF {target -25.2 tolerance 8.0 band 16.0}
 }
