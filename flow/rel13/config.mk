@@ -24,12 +24,6 @@ export CTS_ARGS = -max_skew 40 -repair_clock_nets -max_slew 55 \
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 export POST_CTS_TCL = $(REL13_DIR)/cts_post.tcl
 export CLOCK_ROOT_BUFFER = BUFx6f_ASAP7_75t_R
-# The port-register steps refuse a leaf over their slew guard, and with the
-# 55 ps aim most port leaves were over 1.2's 45 ps: the layout of commit
-# 7271d85 left 36 leaves outside the band and a port register 19.0 ps from
-# the mean at sign-off. The guard follows the aim.
-export PORT_CLOCKS_MAX_SLEW_PS = 60
-export PORT_CLOCKS_ROUNDS = 80
 
 # Global route: repair as in 1.2, then cells with slack to spare go back to
 # higher threshold voltages (vt_recovery.tcl)
