@@ -397,7 +397,7 @@ grade gives the figures of the covering runs.
      - Power is measured on every trial layout. The clock tree keeps 1.2's
        buffer family, and cells off the critical paths go back to higher
        threshold voltages after global route (Plan, Clocks and power).
-     - 1.3 trials 2 to 5, sign-off power
+     - 1.3 trials 2 to 11, sign-off power (169.61 mW on trial 11)
    * - DR-38
      - Sign-off picks the register that the port budgets count from at each
        corner (at FF a register behind a clock gate), while the flow's ECO

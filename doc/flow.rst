@@ -2,10 +2,13 @@ Building and checking
 =====================
 
 The slice is built with make from the repository's root, and every output goes
-to ``build/``. The three releases build from one tree. Release 1.0 is the
+to ``build/``. The four releases build from one tree. Release 1.0 is the
 main flow from the RTL to GDS, with a post-route ECO stage. Release 1.1 is an
-ECO on the routed database of 1.0 (``eco/``), and release 1.2 lays out the
-synthesized 1.1 RTL again in the flow variant ``rel12`` (``flow/rel12/``).
+ECO on the routed database of 1.0 (``eco/``), release 1.2 lays out the
+synthesized 1.1 RTL again in the flow variant ``rel12`` (``flow/rel12/``), and
+release 1.3 synthesizes the 1.1 RTL for 832 ps and lays it out in the variant
+``rel13`` (``flow/rel13/``, which reuses the 1.2 scripts), with the
+constraints in ``constraints/rel13/``.
 The tools that run each step are listed in the tools notes (Steps).
 
 Tests
@@ -21,11 +24,14 @@ installs the packages it needs first. It runs:
   (``make rel12-ci``), with the equivalence proof of the placed netlist
   against that RTL, the early sign-off run of the 1.2 configuration and the
   floorplan check,
+- the bench at 1.2 GHz and the 1.3 flow from the synthesis for 832 ps
+  through global placement (``make rel13-ci``), with the same proof, early
+  run and floorplan check,
 - the placement of 1.0, which the chain table's bad case reads,
 - every own check on its bad case.
 
-From a fresh clone with an empty HOME it takes 10 to 13 minutes (commits
-96a3a1d and 3450b79).
+From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
+(10 to 13 minutes before the 1.3 parts, commits 96a3a1d and 3450b79).
 
 Layout and sign-off
 -------------------
@@ -41,8 +47,9 @@ Layout and sign-off
      - builds the layout of 1.0 and its hand-off views, runs the whole
        sign-off run, which compares the committed views with the built ones,
        then the own checks, the timing excerpt and the two sensor reports;
-       then does the same for 1.1 (``make eco-signoff``) and 1.2 (``make
-       rel12-signoff``), and fails if any part failed
+       then does the same for 1.1 (``make eco-signoff``), 1.2 (``make
+       rel12-signoff``) and 1.3 (``make rel13-signoff``), and fails if any
+       part failed
      - 86 minutes from a fresh clone (commit 1bebe0c)
    * - ``make final``
      - the layout of 1.0 from the RTL to GDS, post-route ECO stage included
@@ -65,6 +72,16 @@ Layout and sign-off
        views, the whole run of ``signoff/ackee_dir-rel12.toml``, ``make
        rel12-own-checks``, the timing excerpt and the sensor reports
      - 32 minutes (commit d504fd2)
+   * - ``make rel13-synth``, ``make rel13-layout``
+     - synthesis of the 1.1 RTL for 832 ps, then the 1.3 flow to GDS
+     - about 5 and 6 minutes
+   * - ``make rel13-signoff``
+     - ``make rel13-layout`` and ``make rel13-references`` (1.2's layout and
+       views and what 1.2's run needs), then the 1.3 views, the whole run of
+       ``signoff/ackee_dir-rel13.toml``, ``make rel13-own-checks``, the timing
+       excerpt and the sensor reports
+     - the whole run took 33 minutes (commit 7271d85); the target was not
+       timed as one
 
 Every part of a sign-off target runs even when an earlier one fails. ``signoff
 run signoff/NAME.toml --release`` applies the release bars to a built layout.
@@ -117,12 +134,22 @@ are files in ``tests/cases/``, and the 1.2 clock check is given the layout of
      - ``make check-hold-cells``
      - at most 4,000 (1.2)
    * - timing models against flat timing
-     - ``make rel12-model-check``
-     - no model more than 10 ps better than flat timing
+     - ``make rel12-model-check``, ``make rel13-model-check``
+     - no model more than 10 ps better than flat timing; for 1.3 also no
+       model reading a violation that flat timing meets
+   * - 1.3 clock check at SS, TT and FF
+     - ``make rel13-check-clocks``
+     - mean insertion within 10 ps of 1.2's, macro clock offsets within the
+       1.3 targets
+   * - the ECO stage's worst FF hold against sign-off's
+     - ``make rel13-hold-correlation``
+     - within 1 ps in each mode
 
 Releases 1.0 and 1.1 run the first eight (``make own-checks`` and ``make
-eco-own-checks``). Release 1.2 runs them all on its layout (``make
-rel12-own-checks``), with the floorplan check held to the chain table of 1.2.
+eco-own-checks``). Release 1.2 runs the first eleven on its layout (``make
+rel12-own-checks``), with the floorplan check held to the chain table of 1.2,
+and release 1.3 all of them on its own (``make rel13-own-checks``), with its
+chain table and its clock targets.
 
 Hand-off views
 --------------
@@ -135,7 +162,9 @@ timing models are also committed, in ``views/ackee_dir/`` and
 eco-handoff-update`` copy new ones there. ``make rel12-handoff-views`` writes
 the views of 1.2 to ``build/handoff-rel12``, with the timing models' clock
 tree arcs at the registers' mean, and ``make rel12-handoff-update`` copies them
-to ``views/ackee_dir-rel12/``.
+to ``views/ackee_dir-rel12/``. ``make rel13-handoff-views`` and ``make
+rel13-handoff-update`` do the same for 1.3, with the arcs at the registers'
+mean with the derates (``HANDOFF_TREE_ARCS=derated-mean``).
 
 ``make model-check`` (``make eco-model-check`` and ``make rel12-model-check``
 for the later releases) times the layout at every port group, flat and
@@ -185,9 +214,9 @@ Other targets
      - the protocol models, outside CI, in about 15 minutes
    * - ``make unit``
      - the register block's unit bench
-   * - ``make picture``, ``make eco-picture``, ``make rel12-picture``
+   * - ``make picture``, ``make eco-picture``, ``make rel12-picture``, ``make rel13-picture``
      - the picture of a routed layout in ``doc/ackee_dir.png``
-   * - ``make rel12-scan-table``
+   * - ``make rel12-scan-table``, ``make rel13-scan-table``
      - the committed chain table of 1.2, from the clock tree stage's report
 
 What the build needs

@@ -20,6 +20,161 @@ gave SIGNOFF PASS) and from the project's own checks on the same layout. A
 later run replaces them in those places only. Every other figure is a
 requirement or a setting of the constraints and the flow.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade of the slice (Plan, Speed grade of
+release 1.3) and drops in for 1.2. The die, the ports, the pins and the pin
+order are those of 1.2, and the abstract in ``views/ackee_dir-rel13/`` equals
+1.2's byte for byte. ``make rel13-handoff-views`` writes the views to
+``build/handoff-rel13``. The figures below are from the 1.3 layout of commit
+7271d85 and its whole sign-off run with ``--record``, and from the 1.3 own
+checks on the same layout; the release notes of 1.3 list the sign-off
+figures.
+
+For the top level, these things change:
+
+- ``clk`` is 832 ps (1.2 GHz) at SS. The port budgets are the same absolute
+  times as before (host 400 ps, DRAM side 500 ps, device reads, snoops and
+  responses 450 ps, register port 3.5 ns), counted from the mean clock
+  arrival at the registers, so the top has 168 ps less around each of them.
+- The numbered SDC of each mode and corner comes from the 1.3 constraints,
+  whose crossing, reset and scan-port bounds are one 832 ps period.
+- The timing models' clock-tree arcs are the registers' mean early and late
+  arrival with the 5% derates (1.2: without them), so the models now read
+  within 5.6 ps pessimistic and 2.8 ps optimistic of flat timing at every
+  port group, and no model reads a violation that flat timing meets (``make
+  rel13-model-check``).
+- The scan chains keep their flops, domains, pins and lengths; their order and
+  ends are new (table below).
+
+The mean insertion delay, which the top balances to, stays within 6 ps of
+1.2's (the 1.3 clock check, at the registers, macros left out). A buffer at
+the root of the tree keeps it there, since the 1.3 tree has fewer buffers and
+slower edges than 1.2's:
+
+.. list-table:: Mean insertion delay at the ``clk`` registers (ps)
+   :header-rows: 1
+
+   * - Corner
+     - 1.2
+     - 1.3
+     - SRAM and register-file clock pins against the mean, 1.3
+   * - SS
+     - 323.5
+     - 318.9
+     - -60.5 on average, -70.8 to -47.0
+   * - TT
+     - 232.2
+     - 226.7
+     - -37.9 on average, -46.6 to -30.1
+   * - FF
+     - 181.1
+     - 175.4
+     - -25.2 on average, -36.7 to -15.5
+
+Sign-off's own figure for the mean (the register nearest it at SS) is
+323.1 ps, against 327.2 ps for 1.2, and its skew over the registers 42.7 ps.
+The largest offset of a port register from the mean is 19.0 ps at SS
+(``u_host_ingress.s1_lines[40]``, early), 13.2 ps at TT and 15.6 ps at FF, over
+1.2's 9.5 ps and the release's bound of 16.3 ps (release notes, Open). A top
+should leave that much at the host inputs. Worst hold slack inside the block
+at FF is +5.2 ps (1.2: +2.4 ps).
+
+.. list-table:: Scan chains of 1.3, as the floorplan check holds them
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - First flop
+     - Last flop
+   * - 0
+     - ``clk``
+     - 1,124
+     - ``g_bank[0].u_bank.s3[51]$_DFF_P_``
+     - ``u_bank_dispatch.payload[80]$_DFFE_PP_``
+   * - 1
+     - ``clk``
+     - 1,124
+     - ``g_bank[0].u_bank.s4[38]$_DFF_P_``
+     - ``g_bank[5].u_bank.own_key_diff[29]$_DFF_P_``
+   * - 2
+     - ``clk``
+     - 1,124
+     - ``g_bank[6].u_bank.write_row[98]$_DFF_P_``
+     - ``g_bank[5].u_bank.write_valid$_DFF_P_``
+   * - 3
+     - ``clk``
+     - 1,123
+     - ``g_bank[4].u_bank.barrier_late[12]$_DFF_P_``
+     - ``g_bank[4].u_bank.s3[35]$_DFF_P_``
+   * - 4
+     - ``clk``
+     - 1,124
+     - ``g_bank[4].u_bank.s3[32]$_DFF_P_``
+     - ``u_hold_queue.link_kind[7]$_DFFE_PP_``
+   * - 5
+     - ``clk``
+     - 1,124
+     - ``u_hold_queue.age[84]$_DFFE_PP_``
+     - ``u_hold_queue.age[85]$_DFFE_PP_``
+   * - 6
+     - ``clk``
+     - 1,123
+     - ``u_device_port.linked[14]$_DFF_P_``
+     - ``u_device_port.linked[13]$_DFF_P_``
+   * - 7
+     - ``clk``
+     - 1,124
+     - ``u_device_port.linked[18]$_DFF_P_``
+     - ``g_head[2].u_recall_table.resv_map[14]$_DFFE_PP_``
+   * - 8
+     - ``clk``
+     - 1,124
+     - ``g_head[2].u_recall_table.resv_map[12]$_DFFE_PP_``
+     - ``g_head[3].u_recall_table.offer_map[0]$_DFF_P_``
+   * - 9
+     - ``clk``
+     - 1,123
+     - ``g_head[0].u_recall_table.g_entry[7].line_q[0]$_DFF_P_``
+     - ``g_head[0].u_recall_table.g_entry[7].line_q[2]$_DFF_P_``
+   * - 10
+     - ``clk``
+     - 1,124
+     - ``g_head[3].u_snoop_queue.stage_word[2][36]$_DFFE_PP_``
+     - ``g_head[3].u_snoop_queue.stage_word[1][2]$_DFF_P_``
+   * - 11
+     - ``clk``
+     - 1,124
+     - ``g_head[2].u_snoop_queue.snp_msg[45]$_DFFE_PP_``
+     - ``g_head[0].u_recall_table.g_entry[6].line_q[25]$_DFF_P_``
+   * - 12
+     - ``clk``
+     - 1,123
+     - ``g_head[3].u_recall_table.rsp_word[3]$_DFF_P_``
+     - ``g_head[2].u_snoop_queue.snp_msg[71]$_DFFE_PP_``
+   * - 13
+     - ``clk``
+     - 1,124
+     - ``g_head[3].u_snoop_queue.snp_msg[13]$_DFFE_PP_``
+     - ``g_head[3].u_snoop_queue.snp_msg[19]$_DFFE_PP_``
+   * - 14
+     - ``clk``
+     - 1,124
+     - ``g_head[3].u_snoop_queue.snp_msg[71]$_DFFE_PP_``
+     - ``g_head[3].u_snoop_queue.snp_msg[69]$_DFFE_PP_``
+   * - 15
+     - ``clk``
+     - 1,123
+     - ``u_core_regs.err_count[1][13]$_DFF_P_``
+     - ``g_bank[11].u_bank.write_set[3]$_DFF_P_``
+   * - 16
+     - ``clk_reg``
+     - 73
+     - ``u_reg_block.reg_rdata[31]$_DFF_P_``
+     - ``u_reg_block.cfg_data[0]$_DFFE_PP_``
+
 Release 1.2
 -----------
 
@@ -126,7 +281,10 @@ the layout tool, the earliest arc was an SRAM tap, 58 ps earlier than in 1.1's
 SS model, and the models then read up to 57 ps optimistic; that is why the
 1.2 views move both arcs to the registers' mean. On the layout of trial 5 the
 models were 4.5 to 16.5 ps pessimistic; on this one the latest output arrival
-at SS reads up to 19.6 ps late, which is not analysed further. Through the FF
+at SS reads up to 19.6 ps late. The cause was found after the release (run
+record of the model pessimism): the layout tool writes the arcs without the
+derates, so moving them to the registers' derated mean shifted them by the
+wrong amount. The 1.2 views stay as released, and 1.3's carry the fix. Through the FF
 model the ``dev`` and ``rsp`` inputs read a hold slack of -1.8 and -0.7 ps,
 where flat timing reads +6.0 and +8.2 ps: a top timed with the views sees
 them short by that much, pessimistically. The whole table is in the model

@@ -101,6 +101,30 @@ Slacks are in ps, power in mW at SS on the workload.
      - met (slack group passed)
      - 169.58
      - tree 318 to 352 ps
+   * - 10
+     - one BUFx6f at the root of the tree
+     - +2.2
+     - +2.3
+     - -0.02 / +5.6
+     - not run
+     -
+     -
+   * - 11 (7271d85)
+     - recovery floors down to 30 ps, ECO setup target 2 ps
+     - +2.2
+     - +2.3
+     - +2.7 / +5.3
+     - +3.2 / +5.2 (whole run)
+     - 169.61
+     - 318.9 ps (1.2: 323.5)
+   * - 12 (e1a082f)
+     - port-register steps' slew guard 60 ps, 80 rounds
+     - +4.6
+     - not read
+     - +1.2 / +5.4
+     - not run: 853 open nets
+     -
+     -
 
 Timing
 ------
@@ -161,6 +185,25 @@ layout (run record of the ECO extraction). From trial 4 on the stage
 extracts with OpenROAD from the DEF, and it read the worst FF hold within
 0.1 ps of sign-off and setup within 0.1 ps on every trial since.
 
+Port skew
+---------
+
+The whole run of trial 11 passed every check but two goals: the device-read
+rate (release notes) and port skew, 19.0 ps against 16.3 ps, on
+``u_host_ingress.s1_lines[40]``, 19 ps before the mean at SS. The
+port-register steps of 1.2 refuse a step that puts a leaf over their 45 ps
+slew guard, and with the 55 ps aim most port leaves were over it, so the
+steps stopped with 36 leaves outside their 8 ps band (14.5 ps late and
+14.3 ps early at the tree stage, which read 19.0 ps at sign-off). With the
+guard at 60 ps and 80 rounds (trial 12) the tree stage reached 13.8 ps, and
+more tree levels per step (4 and 6, tree stage only) changed nothing. Trial
+12's ECO stage needed three rounds and resized 76 cells, and the hand-off
+extraction of its layout then stopped on 853 faults of the layout (open
+nets), so trial 12 was dropped and trial 11 stands; the opens were not
+analysed. An early leaf whose buffers are already RVT can only get smaller
+buffers, so the next step would be a delay cell in front of the early port
+leaves, which the steps do not try.
+
 What failed or was not run
 --------------------------
 
@@ -170,5 +213,7 @@ What failed or was not run
   device-read rate of the workload (98.83%, goal 99%; see the release notes).
 - Trials 3 to 9 ran only sign-off's power and slack groups (trial 9 also
   the clock group); the whole run is on the final layout.
-- Trial 1 and the trials on 4 threads were not repeated at 8 threads; the
-  final layout of ``make rel13-layout`` at 8 threads has trial 9's settings.
+- Trial 1 and the trials on 4 threads were not repeated at 8 threads. Trial
+  9 at 6 threads and ``make rel13-layout`` at 8 threads with the same
+  settings wrote the same DEF, byte for byte.
+- Trial 11 is the released layout: ``make rel13-layout`` at commit 7271d85.

@@ -48,4 +48,6 @@ rel13-trial-6 (tree slew 45 ps; recovery to 35 ps without guard),2026-12-24,8eb3
 rel13-trial-7 (tree slew 45 ps; recovery to 50 ps),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 170.56 mW),11.7,0,7.2,0,,
 rel13-trial-8 (recovery to 22 ps with a 6 ps guard),2026-12-24,8eb3ccb work tree,6_final (sign-off power and slack groups; power 170.36 mW),1.0,0,6.9,0,,
 rel13-trial-9 (tree slew 55 ps),2026-12-24,5868371,6_final (sign-off power and slack groups; power 169.58 mW; clock check: mean insertion 11 to 12 ps under 1.2's),0.9,0,5.6,0,,
-rel13-trial-10 (root buffer on clk),2026-12-24,work tree,5_4_eco (ECO stage missed setup by 0.02 ps after two rounds),-0.02,-0.02,5.6,0,0,
+rel13-trial-10 (root buffer on clk),2026-12-24,5868371 work tree,5_4_eco (ECO stage missed setup by 0.02 ps after two rounds),-0.02,-0.02,5.6,0,0,
+rel13-trial-11 (recovery floors to 30 ps; ECO setup target 2 ps),2026-12-24,7271d85,6_final (whole sign-off run with --record: port skew 19.0 ps and device-read rate 98.83% missed; power 169.61 mW),3.2,0,5.2,0,0,14265
+rel13-trial-12 (port-register slew guard 60 ps),2026-12-24,e1a082f,6_final (ECO stage +1.17 ps; hand-off extraction stopped on 853 open nets; dropped),1.2,0,5.4,0,,
