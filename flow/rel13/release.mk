@@ -128,12 +128,13 @@ rel13-timing-excerpt:
 	@head -3 build/reports-rel13/timing_excerpt.txt
 
 rel13-sensor-reports:
-	@$(MAKE) --no-print-directory sensor-reports REPORT_RUN_DIR=$(REL13_SIGNOFF_RUN) REPORTS_DIR=build/reports-rel13
+	@$(MAKE) --no-print-directory sensor-reports REPORT_RUN_DIR=$(REL13_SIGNOFF_RUN) REPORTS_DIR=build/reports-rel13 \
+	  FUNC_SDC=$(REL13_SDC)
 
 # For example make rel13-record-sensor-reports RUN="the whole sign-off run of 1.3 at commit abc1234"
 rel13-record-sensor-reports:
 	@$(MAKE) --no-print-directory record-sensor-reports REPORT_RUN_DIR=$(REL13_SIGNOFF_RUN) \
-	  REPORTS_DIR=build/reports-rel13 RECORD_SUFFIX=-rel13 RUN="$(RUN)"
+	  REPORTS_DIR=build/reports-rel13 RECORD_SUFFIX=-rel13 RUN="$(RUN)" FUNC_SDC=$(REL13_SDC)
 
 # The ECO stage's worst hold at FF against sign-off's, within 1 ps in each
 # mode. The bad case is 1.2's stage report and sign-off figures, 2.7 ps apart.
