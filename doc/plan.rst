@@ -697,11 +697,13 @@ Hold
 
 Faster cells make hold harder, and 1.2 ended with 2.4 ps at FF on a device
 input. The flow picks the register that port budgets count from when it
-reads the constraints. In 1.2 the ECO stage made that pick before it had
-extracted the wires, so its port timing counted from another register than
-sign-off's. The 1.3 flow makes the pick on the extracted layout and prints
-it, so the flow's last stage reads the same hold as sign-off at the worst
-endpoint (to within 1 ps). The repair margins of 1.2 stay: 10 ps at the
+reads the constraints. The 1.2 ECO stage read hold up to 4 ps better than
+sign-off, and the run record of the ECO extraction found why: the layout
+tool's extraction gives the clock trunks less and the leaves more
+capacitance than sign-off's OpenROAD extraction of the same layout, while
+the register picks explain only 1 ps. The 1.3 ECO stage therefore extracts
+with OpenROAD from the DEF, so that it reads the same hold as sign-off at the
+worst endpoint (to within 1 ps), and an own check holds it to that. The repair margins of 1.2 stay: 10 ps at the
 clock-tree stage and at global route, 5 ps at the ECO stage.
 
 Clocks and power

@@ -112,7 +112,7 @@ binds.
      - at most 14,996 um2
    * - SLVT share (cells)
      - 4.1%
-     - SLVT_SHARE
+     - 6.0% (4.3% of the area)
      - at most 35%
    * - power (SS, workload)
      - 150.74 mW
@@ -162,6 +162,13 @@ Runs
   the layout of commit 7271d85: 29 checks passed, ``goals`` failed on the two
   open items below, and the 19 figures were written to ``runs/signoff.csv``
   (commit dff35b5).
+- A second whole run on the same layout at commit a1869cc, with both open
+  goals in ``signoff/pending``: SIGNOFF OPEN, 30 checks passed, record 21 of
+  21 (every figure as recorded), 38 minutes.
+- The SLVT, sensor IR, M7 track, utilization and clock checks and the hold
+  comparison read that run and passed (``make rel13-checks`` and ``make
+  rel13-hold-correlation``: the ECO stage's worst FF hold +5.25 ps against
+  sign-off's +5.16 ps in both modes), and the sensor reports were recorded.
 - The 1.3 own checks on the same layout, at commit c344bd6: the reset run,
   the scan shift run of all 17 chains and its bad case, the floorplan check
   with the chain table and its bad cases, the hold-cell count and its bad
@@ -169,7 +176,8 @@ Runs
   bad cases, the 1.3 clock check and its bad case, and the hold comparison's
   bad case all passed.
 - CI (``.ci/run`` from a fresh clone with an empty HOME) passed on commit
-  b416242 in 16.5 minutes, with the bench at 1.2 GHz, the 1.3 flow to
+  7fde659 in 24.8 minutes beside the whole run, and on commit b416242 in
+  16.5 minutes, with the bench at 1.2 GHz, the 1.3 flow to
   placement (WNS -64.0 ps on ideal clocks) and its equivalence with the 1.1
   RTL proved.
 - The trials are in the speed-grade run record and ``runs/runs.csv``.
@@ -193,8 +201,20 @@ Open
 - With both rows open the 1.3 run ends SIGNOFF OPEN, and ``--release`` was
   not run, since it cannot pass with open rows.
 - ``make signoff`` for all four releases from a fresh clone was not run at
-  this state; ``make rel13-signoff`` as one target was not run from a fresh
-  clone either. The pieces were run in the working tree as listed above.
+  this state, nor ``make rel13-signoff`` as one target. The pieces were run
+  in the working tree as listed above. In the working tree, 1.0, 1.1 and 1.2
+  were rebuilt from synthesis after the changes to the shared flow files, and
+  their views came out equal to the committed ones, byte for byte; their
+  whole sign-off runs were not repeated.
+- In that rebuild the 1.2 flow's final step once copied the filled routed
+  database over the ECO stage's result (the stock flow's copy rule ran after
+  the project's), so the first 1.2 views differed; a second ``make
+  rel12-layout`` copied the ECO stage's database and the views were equal.
+  The cause in the make rules is not found, and a fresh clone was not seen
+  to do it.
+- The threshold-voltage recovery keeps a cell's size and so may give a
+  barred size another threshold voltage (``NOR2xp67`` to RVT, with a
+  warning); sign-off's checks passed on the result.
 - Mutant 26 (``g_bank[5].u_bank.barrier_late[50]`` stuck at 0 in the catch
   condition) survives the bench at 1.2 GHz, where 1.1's run killed it; the
   mutants check still passes its bar. The bench is frozen, so no test was
