@@ -153,13 +153,17 @@ final: route
 
 # Post-route ECO
 # Fill, the final report and the GDS read 5_route.odb, which is the ECO
-# stage's database here rather than ORFS's copy of the routed one.
+# stage's database here rather than ORFS's copy of the routed one. ORFS
+# copies the routed database over 5_route.odb whenever that is the older
+# file, so an unchanged copy is made newer than its source.
 ROUTED_DATABASE := $(RESULTS)/5_3_fillcell.odb
 ECO_INPUTS := $(ROUTED_DATABASE) $(RESULTS)/5_1_grt.sdc
 
 eco: $(RESULTS)/5_4_eco.odb
 	cmp -s $< $(RESULTS)/5_route.odb || cp $< $(RESULTS)/5_route.odb
 	cmp -s $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc || cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	[ $(RESULTS)/5_route.odb -nt $(ROUTED_DATABASE) ] || touch $(RESULTS)/5_route.odb
+	[ $(RESULTS)/5_route.sdc -nt $(RESULTS)/5_1_grt.sdc ] || touch $(RESULTS)/5_route.sdc
 	@cat $(REPORTS)/5_4_eco.rpt
 
 $(RESULTS)/5_4_eco.odb: $(ECO_INPUTS)
