@@ -1,14 +1,15 @@
 # Ackee-DIR tracker slice
 # make test       what CI runs: lock, design, bench, coverage and mutants of
-#                 1.0 and 1.1, the four-state reset run, the 1.2 flow to global
-#                 placement with its equivalence, early sign-off run and
-#                 floorplan check, 1.0's placement for the chain table's bad
-#                 case, and the own checks' runs on their bad cases
+#                 1.0 and 1.1, the four-state reset run, the 1.2 and 1.3 flows
+#                 to global placement with their equivalence, early sign-off
+#                 runs and floorplan checks, the 1.3 bench at 1.2 GHz, 1.0's
+#                 placement for the chain table's bad case, and the own
+#                 checks' runs on their bad cases
 # make model      protocol models (outside CI)
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
-#                 and the own checks, for release 1.0, its ECO (release 1.1)
-#                 and the new layout of release 1.2
+#                 and the own checks, for release 1.0, its ECO (release 1.1),
+#                 the new layout of release 1.2 and its speed grade (1.3)
 
 include flow/flow.mk
 include flow/checks.mk
