@@ -132,6 +132,15 @@ proc connections {block} {
 }
 
 extract_all_scenes $scenes
+# A variant's step on the extracted layout ahead of the repair, which may
+# change masters. It counts its changes, and gives the instances whose new
+# master has another outline with their old master, which the first round
+# then places and routes again as it does its own resized cells.
+set ::eco_pre_repair_changes 0
+set ::eco_pre_repair_resized {}
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 set rows_before [timing_rows $scenes]
 set rows_after $rows_before
 set missed [missed_targets $rows_before]
@@ -151,11 +160,18 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-while {[llength $missed] > 0 && $rounds < $::env(ECO_MAX_ROUNDS)} {
+while {([llength $missed] > 0 || ($rounds == 0 && [dict size $::eco_pre_repair_resized] > 0))
+       && $rounds < $::env(ECO_MAX_ROUNDS)} {
   incr rounds
-  puts "ECO round $rounds: [join $missed {, }]"
+  puts "ECO round $rounds: [join [concat $missed [expr {$rounds == 1 && [dict size $::eco_pre_repair_resized] ? \
+    {{cells resized ahead of the repair}} : {}}]] {, }]"
   remove_fillers
   set before [connections $block]
+  if {$rounds == 1} {
+    dict for {name master} $::eco_pre_repair_resized {
+      dict set before $name [lreplace [dict get $before $name] 0 0 $master]
+    }
+  }
   global_route -start_incremental
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -257,7 +273,7 @@ dict for {layer ohms} $lef_resistance {
 }
 # Outputs
 # A copied file keeps its source's time, which make would take for stale.
-if {!$edited} {
+if {!$edited && $::eco_pre_repair_changes == 0} {
   puts "ECO: nothing changed, the routed database goes on as it was"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file mtime $::env(RESULTS_DIR)/5_4_eco.odb [clock seconds]
@@ -286,11 +302,14 @@ puts $stream "targets: setup $::env(ECO_SETUP_SLACK_MARGIN) ps, hold $::env(ECO_
   slew margin $::env(ECO_SLEW_MARGIN)%, capacitance margin $::env(ECO_CAP_MARGIN)%"
 puts $stream "slew violations: [lindex $rows_before 0 6] before, [lindex $rows_after 0 6] after"
 puts $stream "capacitance violations: [lindex $rows_before 0 7] before, [lindex $rows_after 0 7] after"
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  puts $stream "masters changed ahead of the repair: $::eco_pre_repair_changes ([file tail $::env(ECO_PRE_REPAIR_TCL)])"
+}
 if {$rounds == 0} {
-  puts $stream "missed before: none, database unchanged"
+  puts $stream [expr {$::eco_pre_repair_changes ? "missed before: none" : "missed before: none, database unchanged"}]
 } elseif {!$edited} {
   puts $stream "missed before: [join $missed_before {, }]"
-  puts $stream "the repair changed nothing, database unchanged"
+  puts $stream [expr {$::eco_pre_repair_changes ? "the repair changed nothing" : "the repair changed nothing, database unchanged"}]
 } else {
   puts $stream "missed before: [join $missed_before {, }]"
   puts $stream "missed after: [expr {[llength $missed] ? [join $missed {, }] : {none}}]"

@@ -38,3 +38,14 @@ export VT_RECOVERY_GUARD_PS = 6
 export ECO_EXTRACTION = openroad
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_MAX_ROUNDS = 3
+
+# Port registers' leaves moved toward the mean arrival on the extracted
+# layout, ahead of the ECO's repair, by a step of threshold voltage or of
+# buffer size from the leaf up to two levels (port_clocks_eco.tcl). The tree
+# stage's 8 ps band at estimated wires read 19.0 ps at sign-off.
+export ECO_PRE_REPAIR_TCL = $(REL13_DIR)/port_clocks_eco.tcl
+export ECO_PORT_CLOCKS_STEPS = size
+export ECO_PORT_CLOCKS_BAND_PS = 10
+export ECO_PORT_CLOCKS_LEVELS = 3
+export ECO_PORT_CLOCKS_MAX_SLEW_PS = 60
+export ECO_PORT_CLOCKS_ROUNDS = 40
