@@ -11,6 +11,13 @@ release 1.3 synthesizes the 1.1 RTL for 832 ps and lays it out in the variant
 constraints in ``constraints/rel13/``.
 The tools that run each step are listed in the tools notes (Steps).
 
+Make redoes a step when the content of a source file that it reads has
+changed, not its date: the rules list ``build/stamps/FILE.md5``, which is
+rewritten only when the file's checksum differs, and a stage of the layout
+flow is redone when one of its inputs' stamps is newer than its database. A
+checkout laid anew over a kept ``build/`` therefore redoes nothing; a touched
+file with the same content redoes nothing either.
+
 Tests
 -----
 

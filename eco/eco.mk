@@ -22,7 +22,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
 # that no longer applies stops here.
 eco-sources: $(ECO_STAMP)
 
-$(ECO_STAMP): $(RTL_SOURCES) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch
+$(ECO_STAMP): $(call content,$(RTL_SOURCES) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch)
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
@@ -33,7 +33,7 @@ $(ECO_STAMP): $(RTL_SOURCES) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch
 # Synthesis of the patched RTL
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(call content,$(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 	$(call synthesize,$(ECO_RTL),$(FUNC_SDC),$(ECO_SYNTH_DIR))
 	@grep -h -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_DIR)/synth.log
 
@@ -59,7 +59,7 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 	@cat $(ECO_REPORTS)/5_3_err_clear.rpt $(ECO_REPORTS)/5_4_eco.rpt
 
 $(ECO_RESULTS)/5_3_fillcell.odb: $(RELEASED_RESULTS)/6_final.odb $(RELEASED_RESULTS)/5_1_grt.sdc \
-  $(RELEASED_REPORTS)/scan_chains.rpt eco/err_clear.tcl
+  $(RELEASED_REPORTS)/scan_chains.rpt $(call content,eco/err_clear.tcl)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(RELEASED_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/err_clear.tcl) RUN_LOG_NAME_STEM=5_3_err_clear \
@@ -67,7 +67,7 @@ $(ECO_RESULTS)/5_3_fillcell.odb: $(RELEASED_RESULTS)/6_final.odb $(RELEASED_RESU
 	  ECO_START_CHAINS=$(RELEASED_REPORTS)/scan_chains.rpt > /dev/null || \
 	  (tail -30 $(ECO_LOGS)/5_3_err_clear.log; exit 1)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_3_fillcell.odb $(call content,flow/eco.tcl)
 	$(MAKE) --no-print-directory -f flow/flow.mk eco FLOW_VARIANT=$(ECO_VARIANT)
 	$(ECO_ORFS) do-finish > $(ECO_LOGS)/finish.log 2>&1 || (tail -30 $(ECO_LOGS)/finish.log; exit 1)
 	$(ECO_ORFS) do-gds > $(ECO_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_LOGS)/gds.log; exit 1)
@@ -103,7 +103,7 @@ eco-scan-shift:
 eco-check-floorplan: $(ECO_RESULTS)/6_final_check.def
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$<
 
-$(ECO_RESULTS)/6_final_check.def: $(ECO_RESULTS)/6_final.gds eco/write_check_def.tcl
+$(ECO_RESULTS)/6_final_check.def: $(ECO_RESULTS)/6_final.gds $(call content,eco/write_check_def.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/write_check_def.tcl) RUN_LOG_NAME_STEM=6_check_def \
 	  > /dev/null || (tail -20 $(ECO_LOGS)/6_check_def.log; exit 1)
 

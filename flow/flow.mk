@@ -19,6 +19,14 @@ LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 PLACED_DEF := $(RESULTS)/3_place.def
 
+# Content stamps
+# A rule that lists $(call content,FILES) instead of FILES is redone when a
+# file's content changes, not its date, so a checkout laid anew over a kept
+# build/ redoes nothing. build/stamps/FILE.md5 is rewritten only when FILE's
+# checksum differs.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
 # RTL sources: design.json's list, else every file in rtl/
 RTL_SOURCES := $(shell if [ -f design.json ]; then \
   python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
@@ -87,24 +95,25 @@ STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(call content,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 	$(call synthesize,$(RTL_SOURCES),$(FUNC_SDC),$(SYNTH_DIR))
 	@grep -h -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
-# The flow starts from the synthesized netlist and the SDC as written.
+# The flow starts from the synthesized netlist and the SDC as written; a copy
+# of the same content leaves the flow's databases as they are.
 $(RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@; rm -f $(RESULTS)/1_synth.odb; }
 
-$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+$(RESULTS)/1_2_yosys.sdc: $(call content,$(FUNC_SDC))
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $(FUNC_SDC) $@ || { cp $(FUNC_SDC) $@; rm -f $(RESULTS)/1_synth.odb; }
 
 flow-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
-stale-stages:
+STAGE_INPUTS := $(sort $(foreach stage,$(STAGES),$(stage_$(stage))))
+
+stale-stages: $(call content,$(STAGE_INPUTS))
 	@for stage in $(STAGES); do \
 	  database=$(RESULTS)/$$stage.odb; \
 	  case $$stage in \
@@ -123,7 +132,7 @@ stale-stages:
 	  esac; \
 	  if [ -f $$database ]; then \
 	    for input in $$inputs; do \
-	      if [ $$input -nt $$database ]; then \
+	      if [ $(STAMPS)/$$input.md5 -nt $$database ]; then \
 	        echo "$$input changed: redoing $$stage and later stages"; rm -f $$database; break; \
 	      fi; \
 	    done; \
@@ -176,7 +185,7 @@ $(RESULTS)/5_3_fillcell%odb $(RESULTS)/5_1_grt%sdc:
 	@echo "$@ is missing: run the route target first"; exit 1
 
 # Timing at both corners and congestion of the placed design
-$(REPORTS)/placed_summary.rpt: $(RESULTS)/3_place.odb flow/report_placed.tcl
+$(REPORTS)/placed_summary.rpt: $(RESULTS)/3_place.odb $(call content,flow/report_placed.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_6_placed_report > /dev/null
 	@cat $@
 	@grep -h -E 'GRT-9010|GRT-9012' $(LOGS)/3_6_placed_report.log | tail -2
@@ -252,3 +261,9 @@ check-floorplan-chains-selftest: $(CHAINS_BAD_DEF)
 	fi; \
 	echo "check_floorplan rejected the unbalanced chains, as it must:"; \
 	grep -E '^FAIL core chain balance|^check_floorplan' $(FLOW_BUILD)/check_floorplan_balance_bad.txt
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D); md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+.PHONY: FORCE
+FORCE:

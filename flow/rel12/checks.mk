@@ -27,7 +27,7 @@ rel12_spef = $(foreach corner,$(REL12_CORNERS),$(1)/$(DESIGN_NAME)_$(corner).spe
 
 .PHONY: rel12-check-clocks rel12-check-clocks-selftest rel12-clock-spef rel12-scan-table
 
-$(REL12_CHECKS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(REL12_CLOCK_DB) flow/handoff_extract.tcl
+$(REL12_CHECKS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(REL12_CLOCK_DB) $(call content,flow/handoff_extract.tcl)
 	@mkdir -p $(@D)
 	@echo "rel12: $* parasitics of $<"
 	@HANDOFF_DATABASE=$(abspath $<) HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $@) \

@@ -65,7 +65,7 @@ rel12-scan-shift:
 rel12-check-floorplan: $(REL12_RESULTS)/6_final_check.def
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$< CHECK_FLOORPLAN_OPTIONS="--chains flow/rel12/scan_chains.txt"
 
-$(REL12_RESULTS)/6_final_check.def: $(REL12_RESULTS)/6_final.gds eco/write_check_def.tcl
+$(REL12_RESULTS)/6_final_check.def: $(REL12_RESULTS)/6_final.gds $(call content,eco/write_check_def.tcl)
 	$(ORFS) FLOW_VARIANT=$(REL12_VARIANT) run RUN_SCRIPT=$(abspath eco/write_check_def.tcl) \
 	  RUN_LOG_NAME_STEM=6_check_def > /dev/null || (tail -20 $(REL12_LOGS)/6_check_def.log; exit 1)
 

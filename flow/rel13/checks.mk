@@ -10,7 +10,7 @@ REL13_REL12_ORFS := $(ORFS) FLOW_VARIANT=rel13 NUM_CORES=$(REL12_CHECK_THREADS)
 
 .PHONY: rel13-check-clocks rel13-check-clocks-selftest rel13-scan-table
 
-$(REL13_CHECKS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(REL13_CLOCK_DB) flow/handoff_extract.tcl
+$(REL13_CHECKS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(REL13_CLOCK_DB) $(call content,flow/handoff_extract.tcl)
 	@mkdir -p $(@D)
 	@echo "rel13: $* parasitics of $<"
 	@HANDOFF_DATABASE=$(abspath $<) HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $@) \

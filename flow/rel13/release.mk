@@ -32,7 +32,7 @@ REL13_SYNTH_NETLIST := $(REL13_SYNTH_DIR)/$(DESIGN_NAME).v
 # The RTL is 1.1's (make eco-sources), built again for the shorter clock.
 rel13-synth: $(REL13_SYNTH_NETLIST)
 
-$(REL13_SYNTH_NETLIST): $(ECO_STAMP) $(REL13_SDC) tools/synth.tcl tools/tools.mk
+$(REL13_SYNTH_NETLIST): $(ECO_STAMP) $(call content,$(REL13_SDC) tools/synth.tcl tools/tools.mk)
 	export CLK_PERIOD_PS=$(REL13_PERIOD_PS); $(call synthesize_for_speed,$(ECO_RTL),$(REL13_SDC),$(REL13_SYNTH_DIR))
 	@grep -h -E '^(cells|registers|area|worst slack)' $(REL13_SYNTH_DIR)/synth.log
 
@@ -87,7 +87,7 @@ rel13-scan-shift:
 rel13-check-floorplan: $(REL13_RESULTS)/6_final_check.def
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$< CHECK_FLOORPLAN_OPTIONS="--chains flow/rel13/scan_chains.txt"
 
-$(REL13_RESULTS)/6_final_check.def: $(REL13_RESULTS)/6_final.gds eco/write_check_def.tcl
+$(REL13_RESULTS)/6_final_check.def: $(REL13_RESULTS)/6_final.gds $(call content,eco/write_check_def.tcl)
 	$(ORFS) FLOW_VARIANT=$(REL13_VARIANT) run RUN_SCRIPT=$(abspath eco/write_check_def.tcl) \
 	  RUN_LOG_NAME_STEM=6_check_def > /dev/null || (tail -20 $(REL13_LOGS)/6_check_def.log; exit 1)
 
