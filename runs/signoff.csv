@@ -62,16 +62,16 @@ ackee_dir-rel13,bench_host_rate_pct,99.23
 ackee_dir-rel13,bench_latency_cycles,7
 ackee_dir-rel13,bench_window_from_ns,578
 ackee_dir-rel13,bench_window_to_ns,3074
-ackee_dir-rel13,cell_area_um2,14265.3
+ackee_dir-rel13,cell_area_um2,14264.6
 ackee_dir-rel13,core_area_um2,67835
 ackee_dir-rel13,die_area_um2,69490.7
 ackee_dir-rel13,excepted_endpoints,5488
 ackee_dir-rel13,exceptions,25
-ackee_dir-rel13,hold_slack_ns,0.005163
+ackee_dir-rel13,hold_slack_ns,0.005144
 ackee_dir-rel13,max_delays_ns,15.832
 ackee_dir-rel13,period_ns,0.832
-ackee_dir-rel13,power_mw,169.61
-ackee_dir-rel13,setup_slack_ns,0.003241
+ackee_dir-rel13,power_mw,169.594
+ackee_dir-rel13,setup_slack_ns,0.002169
 ackee_dir-rel13,synth_cells,81245
 ackee_dir-rel13,timed_endpoints,77932
-ackee_dir-rel13,wire_length_um,922645
+ackee_dir-rel13,wire_length_um,922656
