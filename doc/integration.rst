@@ -28,9 +28,9 @@ release 1.3) and drops in for 1.2. The die, the ports, the pins and the pin
 order are those of 1.2, and the abstract in ``views/ackee_dir-rel13/`` equals
 1.2's byte for byte. ``make rel13-handoff-views`` writes the views to
 ``build/handoff-rel13``. The figures below are from the 1.3 layout of commit
-7271d85 and its whole sign-off run with ``--record``, and from the 1.3 own
-checks on the same layout; the release notes of 1.3 list the sign-off
-figures.
+5d3311c (views committed in 8a59309) and its whole sign-off run with
+``--record``, and from the 1.3 own checks on the same layout; the release
+notes of 1.3 list the sign-off figures.
 
 For the top level, these things change:
 
@@ -42,13 +42,13 @@ For the top level, these things change:
   whose crossing, reset and scan-port bounds are one 832 ps period.
 - The timing models' clock-tree arcs are the registers' mean early and late
   arrival with the 5% derates (1.2: without them), so the models now read
-  within 5.6 ps pessimistic and 2.8 ps optimistic of flat timing at every
+  within 4.3 ps pessimistic and 2.4 ps optimistic of flat timing at every
   port group, and no model reads a violation that flat timing meets (``make
   rel13-model-check``).
 - The scan chains keep their flops, domains, pins and lengths; their order and
   ends are new (table below).
 
-The mean insertion delay, which the top balances to, stays within 6 ps of
+The mean insertion delay, which the top balances to, stays within 5 ps of
 1.2's (the 1.3 clock check, at the registers, macros left out). A buffer at
 the root of the tree keeps it there, since the 1.3 tree has fewer buffers and
 slower edges than 1.2's:
@@ -62,16 +62,16 @@ slower edges than 1.2's:
      - SRAM and register-file clock pins against the mean, 1.3
    * - SS
      - 323.5
-     - 318.9
-     - -60.5 on average, -70.8 to -47.0
+     - 320.5
+     - -62.3 on average, -72.5 to -48.7
    * - TT
      - 232.2
-     - 226.7
-     - -37.9 on average, -46.6 to -30.1
+     - 227.7
+     - -39.0 on average, -47.7 to -31.2
    * - FF
      - 181.1
-     - 175.4
-     - -25.2 on average, -36.7 to -15.5
+     - 176.1
+     - -26.0 on average, -37.5 to -16.3
 
 Sign-off's own figure for the mean (the register nearest it at SS) is
 323.1 ps, against 327.2 ps for 1.2, and its skew over the registers 42.7 ps.

@@ -720,6 +720,17 @@ registers, so 1.3 keeps it within 10 ps of 1.2's at SS, TT and FF (323.5,
 within 16.3 ps. The macro offsets are measured on the first 1.3 layout and
 become the targets of its clock check.
 
+The port-register steps work at the tree stage on estimated wires. On the
+routed layout of commit 7271d85 they had put the port registers within
+14.5 ps of the mean there, and sign-off read 19.0 ps: a leaf that the steps
+had made LVT to pull it in at FF came out 19 ps early at SS, since an LVT
+buffer gains more at the slow corner than at the fast one. The ECO stage
+therefore runs the steps once more on its extracted layout, ahead of its
+repair, with both corners in view: a 10 ps band, and one step of threshold
+voltage or of buffer size from the leaf up two levels. A step of threshold
+voltage keeps the wires; a resized buffer is placed and routed again in the
+ECO's first round, as the repair's own resized cells are.
+
 Power at the same energy per cycle as 1.2 gives the budget. Of 1.2's
 150.74 mW, the macros' fixed budgets of the specification are 53.26 mW, and
 the other 97.48 mW scale with the clock, so 1.3 may use 53.26 + 1.2 x 97.48 =

@@ -41,8 +41,11 @@ What changed
    * - ECO stage
      - the routed layout is extracted by OpenROAD from the DEF, as sign-off
        extracts it, so the stage reads hold and setup as sign-off does; the
-       setup target is 2 ps
-     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``
+       setup target is 2 ps; before its repair, the port-register steps run
+       again on the extracted layout and change a leaf buffer's threshold
+       voltage or size, from the leaf up two levels
+     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``,
+       ``flow/rel13/port_clocks_eco.tcl``
    * - Sign-off
      - a configuration of its own with the limits, the 832 ps design file, a
        frozen table against 1.2's layout and the speed grade's goals
@@ -71,8 +74,10 @@ Before and after
 
 The 1.2 figures are from ``make rel12-signoff`` at commit d504fd2, the 1.3
 figures from the whole sign-off run with ``--record`` on the layout of commit
-7271d85 (rows committed in dff35b5) and the 1.3 own checks on that layout
-(commit c344bd6). Slacks are the worst of every mode at the corner that
+5d3311c (views in 8a59309, rows committed in 5f6ea4b) and the 1.3 own
+checks on that layout. The layout of commit 7271d85, released before with
+port skew open, read the same but for the figures that the notes below
+name. Slacks are the worst of every mode at the corner that
 binds.
 
 .. list-table::
@@ -88,15 +93,16 @@ binds.
      - at most 833.4 ps
    * - setup slack (func, SS)
      - +26.1 ps
-     - +3.2 ps (``own_key_diff`` from a recall table's ``offer_key``)
+     - +2.2 ps (``own_key_diff`` from a recall table's ``offer_key``;
+       7271d85: +3.2 ps)
      - at least 0
    * - hold slack (FF)
      - +2.4 ps
-     - +5.2 ps (``g_bank[10].u_bank.s4``)
+     - +5.1 ps (``g_bank[12].u_bank.s4``)
      - at least 0
    * - ECO stage's worst FF hold against sign-off's
      - 2.7 ps apart
-     - within 0.1 ps
+     - within 0.1 ps (0.05 ps)
      - within 1 ps
    * - synthesized cells
      - 82,665
@@ -104,7 +110,7 @@ binds.
      -
    * - placed cells
      - 93,918
-     - 93,441
+     - 93,438
      - at most 102,896
    * - cell area
      - 14,171 um2
@@ -116,27 +122,28 @@ binds.
      - at most 35%
    * - power (SS, workload)
      - 150.74 mW
-     - 169.61 mW
+     - 169.59 mW
      - at most 170.2 mW
    * - hold cells, every stage
      - 1,292
-     - 1,319 (1,169 tree, 140 global route, 10 ECO)
+     - 1,316 (1,169 tree, 140 global route, 7 ECO)
      - at most 4,000
    * - clock latency (sign-off, SS)
      - 327.2 ps
-     - 323.1 ps
+     - 324.5 ps
      - 317.2 to 337.2 ps
    * - mean insertion at SS, TT, FF
      - 323.5, 232.2, 181.1 ps
-     - 318.9, 226.7, 175.4 ps
+     - 320.5, 227.7, 176.1 ps
      - within 10 ps of 1.2's
    * - clock skew (sign-off)
      - 37.0 ps
-     - 42.7 ps
+     - 49.1 ps (7271d85: 42.7 ps; the port steps made some of the
+       port leaves' parents smaller)
      -
    * - port skew
      - 9.5 ps
-     - **19.0 ps** (open)
+     - 13.4 ps (FF; 10.5 ps at SS; 7271d85: 19.0 ps)
      - at most 16.3 ps
    * - clock slew at the registers (TT)
      - 32.2 ps
@@ -144,11 +151,11 @@ binds.
      - at most 60 ps
    * - wire length
      - 916,150 um
-     - 922,645 um
+     - 922,656 um
      -
    * - models against flat timing
      - 4.6 to 19.6 ps pessimistic, two false hold violations at FF
-     - 5.6 ps pessimistic to 2.8 ps optimistic, none
+     - 4.3 ps pessimistic to 2.4 ps optimistic, none
      - no false violation
    * - device-read rate of the workload
      - 99.2%
@@ -159,38 +166,31 @@ Runs
 ----
 
 - Whole sign-off run of ``signoff/ackee_dir-rel13.toml`` with ``--record`` on
-  the layout of commit 7271d85: 29 checks passed, ``goals`` failed on the two
-  open items below, and the 19 figures were written to ``runs/signoff.csv``
-  (commit dff35b5).
-- A second whole run on the same layout at commit a1869cc, with both open
-  goals in ``signoff/pending``: SIGNOFF OPEN, 30 checks passed, record 21 of
-  21 (every figure as recorded), 38 minutes.
+  the layout of commit 5d3311c (views committed in 8a59309): 29 checks
+  passed, and ``goals`` failed on the device-read rate and on the port skew
+  row of ``signoff/pending``, which nothing failed under any more; the 19
+  figures were written to ``runs/signoff.csv`` (commit 5f6ea4b), and
+  the port skew row was taken out of ``signoff/pending``. 45 minutes.
 - The SLVT, sensor IR, M7 track, utilization and clock checks and the hold
   comparison read that run and passed (``make rel13-checks`` and ``make
-  rel13-hold-correlation``: the ECO stage's worst FF hold +5.25 ps against
-  sign-off's +5.16 ps in both modes), and the sensor reports were recorded.
-- The 1.3 own checks on the same layout, at commit c344bd6: the reset run,
-  the scan shift run of all 17 chains and its bad case, the floorplan check
-  with the chain table and its bad cases, the hold-cell count and its bad
-  cases, the model check with the rule against false violations and its two
-  bad cases, the 1.3 clock check and its bad case, and the hold comparison's
-  bad case all passed.
+  rel13-hold-correlation``: the ECO stage's worst FF hold +5.09 ps against
+  sign-off's +5.14 ps in both modes), and the sensor reports were recorded.
+- The 1.3 own checks on the same layout (``make rel13-own-checks``): the
+  reset run, the scan shift run of all 17 chains and its bad case, the
+  floorplan check with the chain table and its bad cases, the hold-cell count
+  and its bad cases, the model check with the rule against false violations
+  and its two bad cases, the 1.3 clock check and its bad case, and the hold
+  comparison's bad case all passed.
+- The layout of commit 7271d85 (before the ECO stage's port-register steps):
+  whole run with ``--record`` (rows in dff35b5) and a second whole run at
+  a1869cc, SIGNOFF OPEN on port skew and the device-read rate.
 - CI (``.ci/run`` from a fresh clone with an empty HOME) passed on commit
-  7fde659 in 24.8 minutes beside the whole run, and on commit b416242 in
-  16.5 minutes, with the bench at 1.2 GHz, the 1.3 flow to
-  placement (WNS -64.0 ps on ideal clocks) and its equivalence with the 1.1
-  RTL proved.
+  821b569 in 18 minutes; it has not been run on the commits since.
 - The trials are in the speed-grade run record and ``runs/runs.csv``.
 
 Open
 ----
 
-- The port skew goal is missed: 19.0 ps against 16.3 ps, on
-  ``u_host_ingress.s1_lines[40]``, 19 ps before the mean at SS. The tree's
-  55 ps slew aim, which the power goal needs, leaves most port leaves over
-  the port-register steps' slew guard. A wider guard reached 13.8 ps at the
-  tree stage, but that layout's ECO stage left 853 open nets and was not
-  used; the cause of the opens is not found. ``signoff/pending`` has the row.
 - The device-read rate of the bench's workload is 98.83% against 99%. The
   RTL and the bench are 1.1's; the bench's random traffic shares one stream
   with the register-clock process, so the draw follows the phase of
@@ -198,20 +198,20 @@ Open
   the 1.3 RTL runs cycle for cycle as 1.2 and reads 99.20%, and the same RTL
   at 1.0 GHz reads 98.27% to 99.40% over seeds 1 to 5, so the releases
   before passed this goal on their draw. ``signoff/pending`` has the row.
-- With both rows open the 1.3 run ends SIGNOFF OPEN, and ``--release`` was
-  not run, since it cannot pass with open rows.
-- ``make signoff`` for all four releases from a fresh clone was not run at
-  this state, nor ``make rel13-signoff`` as one target. The pieces were run
-  in the working tree as listed above. In the working tree, 1.0, 1.1 and 1.2
-  were rebuilt from synthesis after the changes to the shared flow files, and
-  their views came out equal to the committed ones, byte for byte; their
-  whole sign-off runs were not repeated.
-- In that rebuild the 1.2 flow's final step once copied the filled routed
-  database over the ECO stage's result (the stock flow's copy rule ran after
-  the project's), so the first 1.2 views differed; a second ``make
-  rel12-layout`` copied the ECO stage's database and the views were equal.
-  The cause in the make rules is not found, and a fresh clone was not seen
-  to do it.
+- With the row open the 1.3 run ends SIGNOFF OPEN, and ``--release`` was
+  not run, since it cannot pass with an open row.
+- ``make signoff`` for all four releases from one fresh clone was not run at
+  this state. From a fresh clone of commit 821b569 (empty HOME), 1.0 and 1.2
+  passed their whole runs and every own check; 1.1's whole run there was
+  ended by the machine running out of memory while other runs shared it, and
+  has not been run again yet. The commits after 821b569
+  change the flow of 1.0 to 1.2 only in ways that leave their results equal:
+  rebuilt from the tree stage on, every 1.2 database and DEF came out byte
+  for byte as before.
+- The fault seen in a rebuild of 1.2, where the stock flow's final step
+  copied the filled routed database over the ECO stage's result, is found and
+  fixed: an ECO result equal to the last one kept its old date, older than
+  the new routed database, and the stock copy rule then ran (commit 34baf04).
 - The threshold-voltage recovery keeps a cell's size and so may give a
   barred size another threshold voltage (``NOR2xp67`` to RVT, with a
   warning); sign-off's checks passed on the result.
@@ -219,8 +219,9 @@ Open
   condition) survives the bench at 1.2 GHz, where 1.1's run killed it; the
   mutants check still passes its bar. The bench is frozen, so no test was
   added.
-- Setup at SS is +3.2 ps: the threshold-voltage recovery spends the slack
-  that the power goal needs.
+- Setup at SS is +2.2 ps: the threshold-voltage recovery spends the slack
+  that the power goal needs, and the port steps' smaller parent buffers took
+  1 ps more.
 - Known limits of 1.0 to 1.2 stand: SRAM and sensor power and timing are
   estimates, the kit has no antenna rules, and the scan and reset runs are
   zero-delay.

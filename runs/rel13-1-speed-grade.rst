@@ -125,6 +125,23 @@ Slacks are in ps, power in mW at SS on the workload.
      - not run: 853 open nets
      -
      -
+   * - 13
+     - as 11, and in the ECO stage the port-register steps on the extracted
+       layout, threshold voltage only
+     - +2.2
+     - +2.3
+     - +2.7 / +5.3
+     - +3.2 / +5.2 (timing group)
+     - not run
+     -
+   * - 14 (5d3311c)
+     - as 13, with steps of buffer size too
+     - +2.2
+     - +2.3
+     - +2.4 / +5.1
+     - +2.2 / +5.1 (whole run)
+     - 169.59
+     - 320.5 ps
 
 Timing
 ------
@@ -199,10 +216,41 @@ guard at 60 ps and 80 rounds (trial 12) the tree stage reached 13.8 ps, and
 more tree levels per step (4 and 6, tree stage only) changed nothing. Trial
 12's ECO stage needed three rounds and resized 76 cells, and the hand-off
 extraction of its layout then stopped on 853 faults of the layout (open
-nets), so trial 12 was dropped and trial 11 stands; the opens were not
-analysed. An early leaf whose buffers are already RVT can only get smaller
-buffers, so the next step would be a delay cell in front of the early port
-leaves, which the steps do not try.
+nets), so trial 12 was dropped; the opens were not analysed.
+
+Sign-off's timing group of trial 11, read leaf by leaf (the port registers'
+arrivals at SS, TT and FF against the mean of every register), showed where
+the 19.0 ps came from. Only one leaf was over the bound:
+``clknet_leaf_37_clk`` (5 registers), at -19.0 ps at SS but +7.1 ps at FF.
+The tree-stage steps had made its buffer LVT to pull it in at FF, and an LVT
+buffer gains more at SS than at FF, so the leaf came out early at SS once
+the wires were extracted. Ten more leaves stood between 13 and 16 ps, five
+of them with the same sign change between SS and FF. The steps' estimate of
+the wires could not see this, so trials 13 and 14 run the steps once more in
+the ECO stage, on the layout that it has extracted as sign-off does, before
+its repair (``flow/rel13/port_clocks_eco.tcl``, band 10 ps, from the leaf up
+two levels):
+
+- Trial 13, a step of threshold voltage only (no wire changes): 9 leaf
+  buffers changed, ``clknet_leaf_37_clk`` back to RVT. Sign-off's timing
+  group read 15.8 ps (SS), on three leaves already RVT and early at every
+  corner (``clknet_leaf_330_clk`` to ``332``), which only a smaller buffer
+  could slow. Setup +3.2 ps, hold +5.2 ps.
+- Trial 14, steps of buffer size as well: 14 buffers changed, 8 of them to
+  another size (the leaves' parents among them), placed and routed again in
+  the ECO's first round. The timing group read the port registers within
+  13.4 ps of the mean (FF; 10.5 ps at SS, 7.4 ps at TT), setup +2.2 ps and
+  hold +5.1 ps; the ECO stage needed two rounds. The hand-off extraction
+  and sign-off's parasitics found no open net.
+
+Trial 14 is the layout of release 1.3 from commit 5d3311c on. Its whole
+sign-off run with ``--record`` read port skew 13.4 ps at FF (10.5 ps at SS,
+7.4 ps at TT), setup +2.2 ps, hold +5.1 ps, power 169.59 mW, clock latency
+324.5 ps and skew 49.1 ps (trial 11: 42.7 ps, since the smaller parent
+buffers move whole branches); the 1.3 clock check read the mean insertion
+3.0 to 5.0 ps under 1.2's, and the ECO stage's worst FF hold was within
+0.05 ps of sign-off's. ``make rel13-layout`` built the same DEF twice, byte
+for byte.
 
 What failed or was not run
 --------------------------
@@ -216,4 +264,8 @@ What failed or was not run
 - Trial 1 and the trials on 4 threads were not repeated at 8 threads. Trial
   9 at 6 threads and ``make rel13-layout`` at 8 threads with the same
   settings wrote the same DEF, byte for byte.
-- Trial 11 is the released layout: ``make rel13-layout`` at commit 7271d85.
+- Trial 11 was the layout of release 1.3 until commit 5d3311c: ``make
+  rel13-layout`` at commit 7271d85. Trial 14 replaces it.
+- Trials 13 and 14 were read by sign-off's timing group on their final
+  layouts, and trial 14 then by the whole run; trial 13's power, clock and
+  other groups were not run.

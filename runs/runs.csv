@@ -51,3 +51,5 @@ rel13-trial-9 (tree slew 55 ps),2026-12-24,5868371,6_final (sign-off power and s
 rel13-trial-10 (root buffer on clk),2026-12-24,5868371 work tree,5_4_eco (ECO stage missed setup by 0.02 ps after two rounds),-0.02,-0.02,5.6,0,0,
 rel13-trial-11 (recovery floors to 30 ps; ECO setup target 2 ps),2026-12-24,7271d85,6_final (whole sign-off run with --record: port skew 19.0 ps and device-read rate 98.83% missed; power 169.61 mW),3.2,0,5.2,0,0,14265
 rel13-trial-12 (port-register slew guard 60 ps),2026-12-24,e1a082f,6_final (ECO stage +1.17 ps; hand-off extraction stopped on 853 open nets; dropped),1.2,0,5.4,0,,
+rel13-trial-13 (ECO stage: port-register steps on the extracted layout; threshold voltage only),2026-12-25,f976957 work tree,6_final (sign-off timing group: port registers within 15.8 ps of the mean at SS),3.2,0,5.2,0,0,
+rel13-trial-14 (ECO stage: port-register steps; threshold voltage and buffer size),2026-12-25,5d3311c,6_final (whole sign-off run with --record: port skew 13.4 ps; device-read rate 98.83% missed; power 169.59 mW),2.2,0,5.1,0,0,14265

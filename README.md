@@ -14,7 +14,7 @@ release 1.3.
 
 ![Routed slice](doc/ackee_dir.png)
 
-The routed layout of release 1.3 (commit 7271d85, `make rel13-picture`), with
+The routed layout of release 1.3 (commit 5d3311c, `make rel13-picture`), with
 cells coloured by unit, clock buffers in black, the pins as ticks along the
 edges and the sensor's 5 um halo dashed.
 
@@ -25,65 +25,71 @@ edges and the sensor's 5 um halo dashed.
 | 1.0 | the slice from RTL to GDS | SIGNOFF PASS, whole run of commit 0b1649c | `doc/release-1.0.rst` |
 | 1.1 | a clear of the error counters from the register port (`CTRL.ERR_CLEAR`), made as an ECO on the routed layout of 1.0 | SIGNOFF PASS, whole run of commit 956f860 | `doc/release-1.1.rst` |
 | 1.2 | a new layout of the 1.1 function that drops in for 1.1 and gives back most of the cells and area that hold repair took in 1.0 | SIGNOFF PASS on the layout of commit d504fd2, with `--record` and `--release` | `doc/release-1.2.rst` |
-| 1.3 | the 1.2 GHz speed grade of 1.2: the 1.1 RTL closed at 832 ps, a drop-in for 1.2 | SIGNOFF OPEN on the layout of commit 7271d85 (record in dff35b5): every check passed but two goals, port skew (19.0 ps, bound 16.3) and the bench's device-read rate (98.83%, goal 99%), which stay open | `doc/release-1.3.rst` |
+| 1.3 | the 1.2 GHz speed grade of 1.2: the 1.1 RTL closed at 832 ps, a drop-in for 1.2 | SIGNOFF OPEN on the layout of commit 5d3311c (record in 5f6ea4b): every check and goal passed but one, the bench's device-read rate (98.83%, goal 99%), which stays open | `doc/release-1.3.rst` |
 
 ## Targets of release 1.3
 
 From the whole sign-off run of `signoff/ackee_dir-rel13.toml` with `--record`
-on the layout of commit 7271d85 (rows in commit dff35b5; a second whole run at
-commit a1869cc repeated every figure, record 21 of 21) and the 1.3 own checks
-on it. Excerpts are in `runs/signoff/release-1.3_7271d85.txt` and
-`runs/signoff/timing_rel13_7271d85.txt`. Setup is timed at SS (0.63 V, 100 C) and hold at SS, TT and
+on the layout of commit 5d3311c (views in 8a59309, rows in commit
+5f6ea4b) and the 1.3 own checks on it. Excerpts are in
+`runs/signoff/release-1.3_5d3311c.txt` and
+`runs/signoff/timing_rel13_5d3311c.txt`. Setup is timed at SS (0.63 V, 100 C) and hold at SS, TT and
 FF, with extracted parasitics, 5% OCV, 10% on the typical-only SRAMs and the
 specification's uncertainty. Every figure that involves the SRAMs or their
 power is an estimate. The figures of 1.0 to 1.2 are in their release notes.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (832 ps) at SS | worst setup slack +3.2 ps (func, SS) | met |
-| Hold | met at every corner | worst +5.2 ps (FF); the flow's ECO stage reads it within 0.1 ps (own check) | met |
+| Core clock | 1.2 GHz (832 ps) at SS | worst setup slack +2.2 ps (func, SS) | met |
+| Hold | met at every corner | worst +5.1 ps (FF); the flow's ECO stage reads it within 0.1 ps (own check) | met |
 | Host and device-read acceptance (sustained workload), latency | at least 99% each; at most 8 cycles | 99.23% host, **98.83% device reads**; 7 cycles | device rate open (below) |
-| Cells | about 50,000 | 81,245 synthesized (RTL of 1.1, depth 8); 93,441 placed (goal at most 102,896) | met |
-| Hold repair cells, every stage | at most 4,000 | 1,319 (1,169 tree, 140 global route, 10 ECO) | met |
+| Cells | about 50,000 | 81,245 synthesized (RTL of 1.1, depth 8); 93,438 placed (goal at most 102,896) | met |
+| Hold repair cells, every stage | at most 4,000 | 1,316 (1,169 tree, 140 global route, 7 ECO) | met |
 | Cell area | at most 14,996 um2 (1.3 goal) | 14,265 um2 | met |
 | Outline | 2:1, frozen with the RTL | 186.401 x 372.802 um, and 1.2's ports, pins, pin order and outline kept (frozen check) | met |
 | Static IR drop, and at the sensor's pins | at most 3% a rail; at most 1% at the sensor | 1.99% (12.5 mV) on VDD, 1.82% (11.5 mV) on VSS; at the sensor 0.87 mV on VDD, 0.71 mV on VSS (own check, `runs/sensor-ir-rel13.txt`); sensor read setup +5,298 ps at SS, `sel` hold +23.0 ps at FF (`runs/sensor-timing-rel13.txt`) | met |
-| Clock trees | mean insertion within 10 ps of 1.2; latency 317.2 to 337.2 ps | mean 318.9, 226.7 and 175.4 ps at SS, TT and FF (1.2: 323.5, 232.2, 181.1); sign-off latency 323.1 ps, skew 42.7 ps, slew 38.8 ps at TT | met |
-| Macro clock offset | 1.3 clock check | SRAM and register-file clocks 60.5, 37.9 and 25.2 ps before the registers' mean at SS, TT and FF | met |
-| Port register offset from the mean | at most 16.3 ps | **19.0 ps** (func, SS; 13.2 at TT, 15.6 at FF) | open (below) |
+| Clock trees | mean insertion within 10 ps of 1.2; latency 317.2 to 337.2 ps | mean 320.5, 227.7 and 176.1 ps at SS, TT and FF (1.2: 323.5, 232.2, 181.1); sign-off latency 324.5 ps, skew 49.1 ps, slew 38.8 ps at TT | met |
+| Macro clock offset | 1.3 clock check | SRAM and register-file clocks 62.3, 39.0 and 26.0 ps before the registers' mean at SS, TT and FF (targets 60.5, 37.9 and 25.2) | met |
+| Port register offset from the mean | at most 16.3 ps | 13.4 ps (func, FF; 10.5 at SS, 7.4 at TT) | met |
 | SLVT share | at most 35% of cells | 6.0% by count, 4.3% by area | met |
 | Reserved M7 tracks | one in three, no shape | 971 tracks, 0 shapes on them in the routed DEF and in the abstract | met |
-| Power at SS, workload window | at most 170.2 mW (1.3 goal: 1.2's energy a cycle) | 169.61 mW | met |
+| Power at SS, workload window | at most 170.2 mW (1.3 goal: 1.2's energy a cycle) | 169.59 mW | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS passed (sign-off) | met |
 | Equivalence | proved | layout to synthesis and to the 1.1 RTL in sign-off; the placed 1.3 netlist against the 1.1 RTL in CI | met |
-| Hand-off views | equal to a fresh build; no model reads a violation that flat timing meets | abstract equal to 1.2's; models 5.6 ps pessimistic to 2.8 ps optimistic against flat timing | met |
+| Hand-off views | equal to a fresh build; no model reads a violation that flat timing meets | abstract equal to 1.2's; models 4.3 ps pessimistic to 2.4 ps optimistic against flat timing | met |
 | Scan | 17 chains shift, balanced | 17 chains (1,123 to 1,124 flops on `clk`, 73 on `clk_reg`) shift and equal the chain table | met |
 | Reset, coverage, mutants | as 1.1 | reset run passed; coverage and mutants passed (mutant 26 survives at 1.2 GHz) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passed but the two goals above, which stand in `signoff/pending` | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passed but the device-read goal above, which stands in `signoff/pending` | open |
 
 ## Closed and open
 
 Closed: the 1.3 plan and its review (DR-37 to DR-44, three serious, fixed in
 the plan and the flow), the 1.3 flow variant (synthesis for 832 ps, the RVT
 tree at a 55 ps slew with a root buffer, threshold-voltage recovery, the ECO
-stage extracting as sign-off does), its configuration, goals, views, chain
-table, integration notes and release notes, and the 1.3 own checks with their
-bad cases (commits 7271d85 to dff35b5, checks at c344bd6). The hold gap
-between the flow and sign-off of 1.2 (cause: the layout tool's extraction)
-and the models' pessimism of 1.2 (cause: arcs without derates) are found and
-fixed for 1.3; 1.2's views stay as released. What 1.0 to 1.2 closed stays
+stage extracting as sign-off does and moving the port registers' clock leaves
+on the extracted layout), its configuration, goals, views, chain table,
+integration notes and release notes, and the 1.3 own checks with their bad
+cases (layout of commit 5d3311c, views in 8a59309). The port skew of 1.3,
+open at 19.0 ps on the layout of commit 7271d85, is 13.4 ps now (cause and
+fix in the speed-grade run record, Port skew). The hold gap between the flow
+and sign-off of 1.2 (cause: the layout tool's extraction) and the models'
+pessimism of 1.2 (cause: arcs without derates) are found and fixed for 1.3;
+1.2's views stay as released. Make redoes a step when its sources' content
+changes, not their dates (commit 3582a21). What 1.0 to 1.2 closed stays
 closed.
 
 Open (release notes of 1.3, Open):
 
-* Port skew of 1.3 is 19.0 ps against 16.3 ps.
 * The bench's device-read rate at 1.2 GHz is 98.83% against 99%, a draw of
   the frozen bench's random traffic (the same RTL reads 98.27% to 99.40% over
-  five seeds at 1.0 GHz).
-* So release 1.3 is not signed off (SIGNOFF OPEN), and `--release` was not
-  run.
-* `make signoff` for the four releases from a fresh clone was not run at this
-  state.
+  five seeds at 1.0 GHz). So release 1.3 is not signed off (SIGNOFF OPEN),
+  and `--release` was not run.
+* `make signoff` for the four releases from one fresh clone was not run at
+  this state. From a fresh clone of commit 821b569, 1.0 and 1.2 passed with
+  every own check (SIGNOFF PASS each); 1.1's whole run there was ended by
+  the machine running out of memory (other runs beside it) and has not been
+  run again yet. 1.3 from a fresh clone of this state has not been run yet
+  either; its pieces ran in the working tree.
 * Timing through the SRAMs, power and IR drop are estimates, the kit has no
   antenna rules, the scan shift and reset runs are zero-delay, and the known
   limits of 1.0 to 1.2 stand.
