@@ -87,8 +87,8 @@ Layout and sign-off
        views and what 1.2's run needs), then the 1.3 views, the whole run of
        ``signoff/ackee_dir-rel13.toml``, ``make rel13-own-checks``, the timing
        excerpt and the sensor reports
-     - the whole run took 33 minutes (commit 7271d85); the target was not
-       timed as one
+     - 77 minutes from a fresh clone (commit 7b3b692), the whole run 39
+       of them
 
 Every part of a sign-off target runs even when an earlier one fails. ``signoff
 run signoff/NAME.toml --release`` applies the release bars to a built layout.

@@ -84,12 +84,15 @@ Open (release notes of 1.3, Open):
   the frozen bench's random traffic (the same RTL reads 98.27% to 99.40% over
   five seeds at 1.0 GHz). So release 1.3 is not signed off (SIGNOFF OPEN),
   and `--release` was not run.
-* `make signoff` for the four releases from one fresh clone was not run at
-  this state. From a fresh clone of commit 821b569, 1.0 and 1.2 passed with
-  every own check (SIGNOFF PASS each); 1.1's whole run there was ended by
-  the machine running out of memory (other runs beside it) and has not been
-  run again yet. 1.3 from a fresh clone of this state has not been run yet
-  either; its pieces ran in the working tree.
+* `make signoff` for the four releases was not run as one target at this
+  state; it ran in parts from fresh clones with an empty HOME. Clone of
+  821b569: 1.0 and 1.2 SIGNOFF PASS with every own check; 1.1's whole run
+  there was ended by the machine running out of memory (other runs beside
+  it), and `make eco-signoff` in the same clone then gave SIGNOFF PASS with
+  every own check. Clone of 7b3b692: `make rel13-signoff` passed its views
+  and own checks, and the whole run gave SIGNOFF OPEN (30 passed, record 21
+  of 21, only the device-read goal open) in 77 minutes; its 1.0, 1.1 and 1.2
+  DEFs equal those of the 821b569 clone byte for byte.
 * Timing through the SRAMs, power and IR drop are estimates, the kit has no
   antenna rules, the scan shift and reset runs are zero-delay, and the known
   limits of 1.0 to 1.2 stand.
