@@ -18,6 +18,7 @@ include flow/handoff.mk
 include tools/sims.mk
 include tests/scan/scan.mk
 include eco/eco.mk
+include rel14/rel14.mk
 include tools/hold_cells.mk
 include flow/rel12/checks.mk
 include flow/rel12/release.mk
