@@ -1,10 +1,4 @@
-# Port registers' clock leaves moved toward the mean arrival on the routed, extracted layout
-# The tree stage's estimate put the port registers within 14.5 ps of the
-# mean; extracted, the 1.3 layout of commit 7271d85 read 19.0 ps at sign-off,
-# on a leaf that the tree stage had made LVT. A step of threshold voltage
-# keeps outline and pins, so its wires stand; with ECO_PORT_CLOCKS_STEPS =
-# size a buffer may also take the next size, which the ECO's first round
-# places and routes again.
+# Port registers' clock leaves toward the mean arrival (release 1.3)
 source $::env(REL12_DIR)/port_clocks_procs.tcl
 
 # The master one threshold voltage faster (direction 1) or slower (-1)

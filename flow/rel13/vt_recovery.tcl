@@ -1,10 +1,4 @@
 # Threshold-voltage recovery after global route (release 1.3)
-# Cells off the critical paths go one threshold voltage up (SLVT to LVT, LVT
-# to RVT) while their worst setup slack stays above the pass's floor, in
-# passes from a high floor down, so that a path whose cells all step still
-# keeps slack. After each pass the cells that now sit on a path under the
-# guard go back, so that the setup repair after it has little to undo. The
-# clock network is left as it is.
 proc vt_recovery_step {master} {
   if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} next]} {
     return $next
