@@ -103,3 +103,34 @@ hold-classes-selftest:
 	fi; \
 	echo "hold_cell_classes stopped on $(HOLD_NONE) with exit status 2, as it must:"; \
 	cat $(REPORTS_DIR)/hold-classes-none.err
+
+# Worst setup paths of the clock tree stage and of global route, with the
+# launch and capture clock arrivals and any hold buffer on each, in
+# build/reports-VARIANT/path_skew_{cts,grt}.txt, for example make rel13-path-skew.
+# PATH_SKEW_FROM and PATH_SKEW_TO (cell patterns) narrow the search, and
+# PATH_SKEW_NAME then names the reports, for example
+# make rel13-path-skew PATH_SKEW_FROM='g_head*u_recall_table*' PATH_SKEW_TO='g_bank*' PATH_SKEW_NAME=hub
+# Each session reads the variant's own settings, which name its hold cells.
+PATH_SKEW_VARIANTS := rel12 rel13 rel14
+PATH_SKEW_PATHS ?= 20
+PATH_SKEW_FROM ?=
+PATH_SKEW_TO ?=
+PATH_SKEW_NAME ?=
+path_skew_report = build/reports-$(1)/path_skew$(if $(PATH_SKEW_NAME),_$(PATH_SKEW_NAME))_$(2)
+
+# $(call path_skew,VARIANT,STAGE,DATABASE,SDC,PARASITICS)
+path_skew = mkdir -p build/reports-$(1) && rm -f $(call path_skew_report,$(1),$(2)).txt && \
+  PATH_SKEW_DATABASE=$(3) PATH_SKEW_SDC=$(4) PATH_SKEW_PARASITICS=$(5) PATH_SKEW_PATHS=$(PATH_SKEW_PATHS) \
+  PATH_SKEW_FROM='$(PATH_SKEW_FROM)' PATH_SKEW_TO='$(PATH_SKEW_TO)' \
+  PATH_SKEW_REPORT=$(abspath $(call path_skew_report,$(1),$(2))).txt \
+  $(ORFS) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) FLOW_VARIANT=$(1) NUM_CORES=$(REPORT_THREADS) \
+  run RUN_SCRIPT=$(abspath flow/report_path_skew.tcl) RUN_LOG_NAME_STEM=path_skew_$(2) \
+  > $(call path_skew_report,$(1),$(2)).log 2>&1 && test -s $(call path_skew_report,$(1),$(2)).txt || \
+  { tail -20 $(call path_skew_report,$(1),$(2)).log; exit 1; }
+
+.PHONY: $(addsuffix -path-skew,$(PATH_SKEW_VARIANTS))
+
+$(addsuffix -path-skew,$(PATH_SKEW_VARIANTS)): %-path-skew:
+	@$(call path_skew,$*,cts,4_1_cts.odb,4_cts.sdc,-placement)
+	@$(call path_skew,$*,grt,5_1_grt.odb,5_1_grt.sdc,-global_routing)
+	@tail -n 1 $(call path_skew_report,$*,cts).txt $(call path_skew_report,$*,grt).txt

@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/rel14/config.mk",
     "sdc": [
-      "constraints/ackee_dir_func.sdc"
+      "constraints/rel13/ackee_dir_func.sdc"
     ]
   },
   "goal": {
