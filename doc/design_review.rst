@@ -469,3 +469,134 @@ grade gives the figures of the covering runs.
      - That run uses a 10.816 ns register clock (91 core cycles); the
        others keep 10 ns. The release notes say so.
      - 1.3 bench (``test=registers,err_clear``)
+
+Review of release 1.4
+---------------------
+
+The 1.4 plan (Plan, Release 1.4) was reviewed before its RTL was committed, by
+a reviewer who had only the requirements, the plan and the interface
+specification, and who worked the stage-2 cases through a small model of the
+queues and picks. Rows DR-45 to DR-49 are the checks that the plan already
+carried from an earlier reading of 1.3, each with its covering run. Four of
+the reviewer's findings were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-45
+     - The bench's rates counted port transfers, and a deeper buffer in
+       front of stage 1 raises them without raising what leaves the slice:
+       the 1.1 RTL with a 12-entry device hold and nothing else reads 99.66%
+       device acceptance but lowers the host's to 99.08%.
+     - serious
+     - The 1.4 workload counts completions in the window (host headers
+       leaving on the DRAM side, device grants), with the acceptance
+       printed beside them.
+     - 1.4 bench (``test=workload``), ``make throughput-deeper-hold``
+   * - DR-46
+     - A count of ready-low cycles at the ports cannot say why a slot was
+       lost: ``dev_req_ready`` has one term, and the host's readies fall
+       together in every window.
+     - serious
+     - Lost slots are counted at the stage-1 offer, by cause, with each
+       path's total reconciled against its ready-low cycles and the change
+       in requests waiting, and stage-2 issue stalls beside them.
+     - ``make slot-count`` (1.1 table in the run records)
+   * - DR-47
+     - One seed at sign-off can land anywhere in a spread of 0.28%: 1.1's
+       device reads are below 99% in 7 of 24 windows at 832 ps.
+     - serious
+     - Every one of 24 windows must reach 99.0% and each path's mean 99.5%,
+       in CI. The 1.1 RTL fails the check.
+     - ``make throughput``, ``make throughput-selftest``
+   * - DR-48
+     - 1.1's whole run was killed when the machine ran out of memory with
+       other runs beside it, so ``make signoff`` of five releases had never
+       run as one target.
+     - serious
+     - Each release's peak memory is measured and ``make signoff`` runs the
+       releases with a job limit that fits 48 GiB.
+     - the fresh-clone run of ``make signoff`` (release notes of 1.4)
+   * - DR-49
+     - The 1.3 integration notes promise the top a mean insertion within
+       5 ps of 1.2's, but the 1.3 clock check allowed 10 ps, and the sign-off
+       latency goal 313.5 to 333.5 ps at SS.
+     - serious
+     - The 1.4 clock check holds the mean within 5 ps of 1.2's at SS, TT
+       and FF, and the 1.4 latency goal is 322.2 to 332.2 ps.
+     - ``rel14-check-clocks`` and its self-test, 1.4 sign-off goals
+   * - DR-50
+     - A device agent that reads with a 4 KB stride sends every read to one
+       bank, which issues two reads every four cycles. The device read
+       waiting at stage 1 takes every single free entry, two entries are
+       never free together, and a host header to that bank never passes
+       stage 1 (inherited from 1.1).
+     - serious
+     - Neither path holds more than two of a bank's three entries, and the
+       host takes a single free entry when the device access of the cycle
+       may not enter.
+     - ``test=bank_stream``
+   * - DR-51
+     - With the strict preferences, host and device accesses to one bank in
+       each cycle, stepping through banks 1 to 15, keep a preferred bank in
+       every cycle, and a device read alone in bank 0 never issues: no
+       grant, and no BISnp within the interface's bound when its line is
+       owned.
+     - serious
+     - A preferred bank goes first only up to the end of the round-robin
+       pointer's lap, which ends with the lowest request.
+     - ``test=bank_lap``
+   * - DR-52
+     - The plan's own projection gives 15,365 um2 of cells against the goal
+       of 14,996, and names no saving. The trial of items 2 to 4 on
+       two-entry queues had not been run.
+     - serious
+     - The trial was run and falls short (host 99.32%, lowest 99.00%), so
+       the third entry stays. The goal is kept. The layout attempts at the
+       area are in the 1.4 run records, and a miss stays in
+       ``signoff/pending``.
+     - 1.4 run records, sign-off goals
+   * - DR-53
+     - The 1.4 clock window was not in the plan, and 48 new clock gates were
+       not in its clock plan.
+     - serious
+     - The plan states the window and the check (DR-49) and the new gates.
+     - ``rel14-check-clocks``, 1.4 sign-off goals
+   * - DR-54
+     - The plan said the power budget leaves 0.6 mW, but its table leaves
+       0.39 mW, and the activity rise alone is about 0.5 mW.
+     - minor
+     - The budget starts from 1.3's measured 169.59 mW (0.61 mW left), and
+       the gating saving is set against the rise.
+     - 1.4 sign-off power
+   * - DR-55
+     - As worded, the oldest-first pick could issue into a bank reserved
+       for its write cycle.
+     - minor
+     - Text corrected: the pick is among banks that may issue, as the RTL
+       does.
+     - ``a_reserved`` assertion in every bench run
+   * - DR-56
+     - The plan did not say when a slot's mark clears.
+     - minor
+     - The pointer clears each mark as it steps over it.
+     - ``make throughput``
+   * - DR-57
+     - The integration changes left out the scan chains, timing models and
+       power figure.
+     - minor
+     - Listed in the plan and in the 1.4 integration notes.
+     - integration notes, Release 1.4
+   * - DR-58
+     - The trials that decided 1.4 were not kept, and the pipeline model was
+       not brought to the new stage 2.
+     - minor
+     - The trials are in a run record. The model update is not done and is
+       listed as open.
+     - run record Release 1.4 trials

@@ -767,3 +767,193 @@ recovery elsewhere.
 
 Area may grow to 1.1's: 14,996 um2 of cells and 102,896 placed cells, but
 each cell costs power, so the area is held near 1.2's.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz slice of 1.3 with a change at stage 2 and in the
+device hold, so that both paths keep up with a port that offers every cycle.
+The die, the ports, the pins, the 7-cycle latency and every ordering and
+holding rule of the interface specification stay as in 1.3, and the top can
+drop 1.4 in place of 1.3. The RTL is 1.1's with a patch of its own, and the
+layout is the 1.3 flow on the new netlist.
+
+Lost slots
+~~~~~~~~~~
+
+We counted every cycle of the workload window in which a path had a
+first-pass header or read waiting at its stage-1 offer and stage 1 took none,
+on the 1.1 RTL at 832 ps over seeds 1 to 24 (``make slot-count``). Each
+path's count equals its ready-low cycles plus the change in headers or reads
+waiting over the window, less the cycles in which the port was low with
+nothing waiting, on every seed.
+
+.. list-table:: Lost stage-1 slots of 1.1 by cause, 24 windows of 3,000 cycles at 832 ps
+   :header-rows: 1
+
+   * - Cause
+     - Host
+     - Device
+   * - a replay ahead of it (recall, or a free recall entry)
+     - 99
+     - 153
+   * - its bank's queue full (of which the bank reserved for a write)
+     - 161 (6)
+     - 322 (15)
+   * - the device access in the same cycle to the same bank, one entry free
+     - 129
+     -
+   * - reorder buffer full
+     - 159
+     -
+   * - lost slots
+     - 548
+     - 475
+   * - ready-low cycles with nothing waiting (device hold full)
+     - 0
+     - 182
+
+Replays take stage 1 ahead of new requests by design and account for a fifth
+of the host's losses and a third of the device's. Everything else comes from
+stage 2. Stage 2 issues at most one access a path a cycle, which is exactly
+the rate at which each path arrives. A cycle in which a path has accesses
+queued but none can issue is therefore lost to that path for good: its
+backlog grows by one and stays in the bank queues, the reorder buffer and the
+device hold until one of them is full and stage 1 refuses. In the same runs
+the host path had accesses queued and issued none in 423 cycles and the
+device path in 519. In 243 and 265 of them every candidate sat in a bank
+reserved for a write two cycles earlier, and in 119 and 164 behind the other
+path's access at the head of its bank's queue. With two entries a bank,
+shared by both paths, the backlog cannot grow large enough for a path to
+always find another candidate.
+
+A deeper buffer in front of stage 1 does not help. The 1.1 RTL with a 12-entry
+device hold and nothing else raises the device's completions to 99.58% on
+average but lowers the host's to 99.05%, because the device's longer backlog
+fills the shared bank queues (record of the throughput check, Deeper device
+hold).
+
+The change
+~~~~~~~~~~
+
+1. Each bank queue holds three accesses instead of two, as a ring of three
+   fixed entries from the head entry. Neither path may hold more than two of
+   a bank's entries, so a stream of one path to one bank always leaves the
+   other path an entry. Both paths may bring one access to the same bank in
+   a cycle while two entries are free, and the host takes a single free
+   entry when the device access of that cycle may not enter. The payload of
+   each entry is written through a clock gate of its own, so an idle entry
+   draws no clock power.
+2. Stage 2 picks the oldest host access that has not yet issued whenever it
+   heads its bank's queue and the bank may issue in that cycle, because the
+   reorder buffer can send nothing on until it does. A 16-bit vector marks
+   the reorder-buffer slots whose access has issued or was held at stage 1,
+   a cycle after the event. A pointer steps over up to two marked slots a
+   cycle and clears each mark as it passes, long before the reorder buffer
+   gives the slot out again.
+3. After the oldest, each path's pick prefers a bank that cannot wait: its
+   queue is full, its write reserves it in the next cycle, or the other
+   path's access waits behind its head. The preference holds only from the
+   round-robin pointer to the end of its lap, and the lap ends with the
+   lowest request, so no bank waits more than one lap of the pointer, even
+   when other banks are preferred in every cycle.
+4. The device hold has 10 entries instead of 8, so that the device path's
+   backlog (5 reads between transfer and grant decision, and those queued at
+   stage 2) has room. ``PARAMS[23:16]`` reads 10.
+
+The trials on patched copies of the 1.1 RTL showed what each part gives, as
+completions in the window over the same 24 seeds (run record Release 1.4
+trials; the last row is ``make slot-count`` on the 1.4 sources):
+
+.. list-table:: Trials of the change, mean and lowest window (%)
+   :header-rows: 1
+
+   * - RTL
+     - host
+     - device
+   * - 1.1
+     - 99.21, 98.97
+     - 99.09, 98.27
+   * - three-entry bank queues only
+     - 99.42, 99.07
+     - 99.05, 98.20
+   * - 12-entry device hold only
+     - 99.05, 98.60
+     - 99.58, 99.17
+   * - three-entry queues, 12-entry hold, 24-slot reorder buffer
+     - 99.59, 99.37
+     - 99.73, 99.57
+   * - items 2 to 4 on two-entry queues
+     - 99.32, 99.00
+     - 99.57, 99.30
+   * - items 1 to 4 with strict preferences and no per-path limit
+     - 99.78, 99.67
+     - 99.74, 99.53
+   * - items 1 to 4 (1.4)
+     - 99.73, 99.57
+     - 99.64, 99.23
+
+With items 1 to 4 the host path has accesses queued and issues none in 58
+cycles over the 24 windows, and the device path in 119 (423 and 519 in 1.1).
+The per-path limit and the lap cost about 0.1% of the device's completions
+against the strict preferences, which could starve a bank without bound
+(design review). The reorder buffer keeps its 16 slots, since the
+oldest-first pick keeps the host results in order.
+
+Cost
+~~~~
+
+The change adds 1,290 flops: 16 queue entries of 66 bits (payload 50, catch
+flag and link 14, write marks 2), 16 head-pointer bits, 32 bits of device
+counts for the per-path limit, the 30 of the oldest-slot marks and pointer,
+2 device-hold entries of 68 bits, and 20 bits of the wider device-hold index
+in the banks and recall tables. Synthesized for 832 ps it adds 6,617 cells
+and 1,010 um2 of cells (81,266 to 87,883 cells, 11,899 to 12,909 um2 without
+macros). In the layout each flop becomes a scan flop, which is 0.073 um2
+larger, so the 1.4 layout needs about 15,370 um2 of cells if the layout adds
+as much as 1.3's did (2,366 um2 over its netlist), against the goal of
+14,996. The first 1.4 layout (the RTL before the review's fixes) read
+15,561 um2. The area is therefore the target that 1.4 is most likely to
+miss. Of the added area, 736 um2 in synthesis is the third queue entry, and
+the trial of the other items on two-entry queues falls short of the rates,
+so the entry stays. We know of no saving of the 370 to 560 um2 that keeps
+the rates, and the attempts at it are in the 1.4 run records.
+
+Power starts from 1.3's measured 169.59 mW, which leaves 0.61 mW under the
+170.2 mW goal. The 1,600 payload flops of 1.1's queues, which 1.1 clocked in
+every cycle, are clock-gated now, with the 800 new ones. About 360 new flops
+are clocked in every cycle (catch flags and links, marks, counts and
+pointers), about a fifth of what the gating takes off. The completions rise
+by about 0.5%, and with them the macro and logic activity, about 0.5 mW of
+the 87 mW that is not the macros' fixed budgets. The sign-off power run on
+the layout decides.
+
+Timing: the pick gains the oldest-slot compare (a 4-bit compare a bank with a
+registered pointer), the preference terms ahead of the round robin, and the
+per-path limit in the room flags, and the head select becomes 3 to 1. In
+synthesis for 832 ps the worst stage-2 path (queue count through the pick to
+the room flags) reads -327 ps, against -315 ps for the worst path of the 1.3
+netlist, which the 1.3 layout closed. The first 1.4 layout met setup at the
+ECO stage with +3.2 ps.
+
+Clocks: the 48 new clock gates sit in the stage-2 area beside the 72 of 1.1
+and are built by the tree builder like them. The 1.4 clock check holds the
+mean insertion within 5 ps of 1.2's (323.5, 232.2 and 181.1 ps at SS, TT and
+FF), and the latency goal of sign-off is 322.2 to 332.2 ps, so a tree that
+the 1.3 check's 10 ps band would pass can fail 1.4.
+
+Interface and integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification changes in two places: ``PARAMS[23:16]`` reads 10
+device hold entries, and the throughput section states the sustained rate of
+the workload with its margin. The 7-cycle latency, the readies' rules and
+every ordering rule stay. For the top the changes are the register value,
+the rates, the scan chains (each core chain grows by about 80 flops, in a
+new chain table), new timing models and a new power figure. The pins,
+outline and abstract stay 1.3's, and the integration notes of 1.4 list each
+change.
+
+The protocol model of the pipeline (``make model``) is 1.1's and has not been
+brought to the three-entry queues and the new picks. The bench and the
+throughput check cover the change, and the model stays an open item.
