@@ -20,6 +20,8 @@ include tools/sims.mk
 include tests/scan/scan.mk
 include eco/eco.mk
 include rel14/rel14.mk
+include tools/bench.mk
+include tests/throughput/throughput.mk
 include tools/hold_cells.mk
 include flow/rel12/checks.mk
 include flow/rel12/release.mk
@@ -34,7 +36,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: test function model unit signoff own-checks picture timing-excerpt
 
 test: function eco-function reset-x reset-x-selftest rel12-ci rel13-ci place check-floorplan-selftest \
-  check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest
+  check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest throughput throughput-selftest
 
 # Lock, design.json, the bench on the RTL, coverage and the mutants
 function:

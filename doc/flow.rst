@@ -35,10 +35,40 @@ installs the packages it needs first. It runs:
   through global placement (``make rel13-ci``), with the same proof, early
   run and floorplan check,
 - the placement of 1.0, which the chain table's bad case reads,
+- the throughput check of 1.4 and its self-test (below),
 - every own check on its bad case.
 
 From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
 (10 to 13 minutes before the 1.3 parts, commits 96a3a1d and 3450b79).
+
+Throughput
+----------
+
+``make throughput`` builds the bench of ``build/rel14/src`` in two states
+(``THROUGHPUT_RTL`` can name another RTL folder) and runs the sustained
+workload at 0.832 ns with seeds 1 to 24, four runs at a time. It prints each
+window's host and device figure and each path's mean and lowest window. The
+check passes only when each path's mean is at least 99.5% and every window of
+each path is at least 99.0%. A run that exits with an error, runs past 120 s
+or lacks ``BENCH PASS`` or one of the two figures stops the check with exit
+status 2, as does a FIGURE line that cannot be read, and that is never a
+pass. ``make throughput-selftest`` runs the same check on the 1.1 RTL with
+the 1.4 bench and passes only when the check fails on its criteria.
+
+Every build binds ``tests/throughput/slot_count.sv``, which counts in the
+window each stage-1 slot that a path loses and its cause. ``make slot-count``
+runs it on the 1.1 RTL and bench (or on ``SLOT_COUNT_SOURCES``) and prints a
+row a seed with the totals by cause. It fails on a failed run, a missing or
+unreadable line and a reconciliation check other than 0, and on the 1.1
+sources it also writes ``runs/throughput-slots-1.1.txt``. ``make
+slot-count-selftest`` must see it reject two damaged copies of its logs.
+``make throughput-deeper-hold`` applies ``tests/throughput/deeper_hold.patch``
+to a copy of the 1.1 sources and passes only when the check fails there
+(run record Throughput 1, a deeper device hold alone).
+
+A build is kept in ``build/throughput/benches`` under the checksum of its
+files, so targets on the same sources share it. From an empty build folder
+the throughput check and its self-test took 10 s together.
 
 Layout and sign-off
 -------------------
