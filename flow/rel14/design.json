@@ -60,7 +60,7 @@
       "+test=latency,limits",
       "+test=registers,err_clear +reg_period_ns=10.816",
       "+test=recall",
-      "+test=device",
+      "+test=device,recall_catch,write_slots",
       "+test=device_progress",
       "+test=errors,err_saturate",
       "+test=reset_core",
