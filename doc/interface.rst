@@ -478,6 +478,16 @@ host header and one device read in every cycle. An uncontended host header
 leaves on the DRAM side 7 cycles after it transferred (the requirements allow
 8), and an uncontended device read is granted 7 cycles after it transferred.
 
+With both ports offering in every cycle, addresses spread evenly and the
+recalls that the workload's ownership changes cause, release 1.4 completes
+at least 99.5% of cycles on each path on average over a 3,000-cycle window,
+and at least 99.0% in every such window: host headers leaving on the DRAM
+side and device grants, each counted per cycle of the window. A port's ready
+may still fall for a few cycles while a backlog of replays or bank conflicts
+drains, and no rule above depends on how often it does. Releases 1.0 to 1.3
+reach about 99.2% (host) and 99.1% (device) on average, with windows down to
+98.3%.
+
 Snoops and responses
 --------------------
 
@@ -597,7 +607,8 @@ addresses read 0 and ignore writes. Every register is 32 bits wide.
      - RO
      -
      - ``[7:0]`` RECALL_DEPTH, ``[15:8]`` hold queue entries (16), ``[23:16]``
-       device hold entries (8), ``[31:24]`` snoop credits a head (4)
+       device hold entries (10; 8 before release 1.4), ``[31:24]`` snoop
+       credits a head (4)
    * - ``0x0008``
      - ``CTRL``
      - RW
