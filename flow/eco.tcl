@@ -221,11 +221,17 @@ while {([llength $missed] > 0 || ($rounds == 0 && [dict size $::eco_pre_repair_r
     incr removed
     foreach {pin net} [lindex $connection 2] { dict set touched $net 1 }
   }
-  if {[dict size $touched] == 0} {
+  if {[dict size $touched] == 0 && [design_is_routed]} {
     puts "ECO round $rounds: the repair changed nothing"
     global_route -end_incremental
     filler_placement $::env(FILL_CELLS)
     break
+  }
+
+  # A repair that takes back every change it tried can still leave the nets
+  # it tried without their detailed wires, so those are routed again.
+  if {[dict size $touched] == 0} {
+    puts "ECO round $rounds: the repair changed no cell and left nets without wires"
   }
   set unwired 0
   foreach name [dict keys $touched] {
