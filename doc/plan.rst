@@ -954,6 +954,32 @@ new chain table), new timing models and a new power figure. The pins,
 outline and abstract stay 1.3's, and the integration notes of 1.4 list each
 change.
 
+Layout
+~~~~~~
+
+The 1.4 layout is the 1.3 flow in variant ``rel14`` with three differences.
+The threshold-voltage recovery leaves every cell of a barred size (a master
+that ``DONT_USE_CELLS`` names) at its threshold voltage, since a master that
+repair may not pick must not come in by a step of threshold voltage either.
+The ECO stage routes again whenever a repair leaves nets without wires, which
+a repair that takes back every change can do. And the tree has no root
+buffer: the 1.4 tree, with 48 more clock gates and 1,290 more flops in the
+middle band, has 1,460 buffers in 7 to 9 levels against 1.3's 652 in 5 to 7,
+and reaches the registers 35 ps later than 1.3's at SS with 1.3's root
+buffer and 11 ps later without it.
+
+The 20 worst setup paths of 1.3 at the tree stage and after global route
+(``make rel13-path-skew``) run from the recall tables to the banks and from
+the DRAM-side input. After global route they carry 47 to 64 ps of skew
+against the path, of which about 35 ps are the 5% derates on the 340 ps of
+tree that the two ends do not share, and about 18 ps the gap between early
+and late arrival at SS. The balance of the two leaves without derates is
+within a few ps. The tree therefore does not clock the banks early against
+the hub, and useful skew has no room there, because the hub's launch leaves
+also clock bank and hold-queue registers with 3 to 28 ps of setup slack.
+Moving insertion into the shared trunk would give back about 1.4 ps for
+every 10 ps moved, at the price of clock power, and is not done in 1.4.
+
 The protocol model of the pipeline (``make model``) is 1.1's and has not been
 brought to the three-entry queues and the new picks. The bench and the
 throughput check cover the change, and the model stays an open item.

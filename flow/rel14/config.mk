@@ -11,3 +11,10 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # recovery, because a master that repair may not pick must not come in by a
 # step of threshold voltage either.
 export POST_GLOBAL_ROUTE_TCL = $(REL14_DIR)/grt_post.tcl
+
+# Clock tree
+# The 1.4 tree reaches the registers about 35 ps later than 1.3's at SS, so
+# the root buffer that 1.3 added to come up to 1.2's insertion is left out
+# (Plan, Release 1.4).
+export POST_CTS_TCL = $(REL14_DIR)/cts_post.tcl
+
