@@ -3,8 +3,10 @@
 #                 1.0 and 1.1, the four-state reset run, the 1.2 and 1.3 flows
 #                 to global placement with their equivalence, early sign-off
 #                 runs and floorplan checks, the 1.3 bench at 1.2 GHz, 1.0's
-#                 placement for the chain table's bad case, and the own
-#                 checks' runs on their bad cases
+#                 placement for the chain table's bad case, the own
+#                 checks' runs on their bad cases, the throughput check of
+#                 1.4 with its bad case, and lock, design, bench, coverage
+#                 and mutants of 1.4
 # make model      protocol models (outside CI)
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
@@ -36,7 +38,8 @@ SIGNOFF_OUT := build/signoff
 .PHONY: test function model unit signoff own-checks picture timing-excerpt
 
 test: function eco-function reset-x reset-x-selftest rel12-ci rel13-ci place check-floorplan-selftest \
-  check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest throughput throughput-selftest
+  check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest throughput throughput-selftest \
+  rel14-function
 
 # Lock, design.json, the bench on the RTL, coverage and the mutants
 function:

@@ -8,7 +8,9 @@ ECO on the routed database of 1.0 (``eco/``), release 1.2 lays out the
 synthesized 1.1 RTL again in the flow variant ``rel12`` (``flow/rel12/``), and
 release 1.3 synthesizes the 1.1 RTL for 832 ps and lays it out in the variant
 ``rel13`` (``flow/rel13/``, which reuses the 1.2 scripts), with the
-constraints in ``constraints/rel13/``.
+constraints in ``constraints/rel13/``. The 1.4 candidate patches the 1.1 RTL
+and bench again (``rel14/``) and lays the result out in the variant ``rel14``
+with 1.3's constraints.
 The tools that run each step are listed in the tools notes (Steps).
 
 Make redoes a step when the content of a source file that it reads has
@@ -36,6 +38,8 @@ installs the packages it needs first. It runs:
   run and floorplan check,
 - the placement of 1.0, which the chain table's bad case reads,
 - the throughput check of 1.4 and its self-test (below),
+- sign-off's lock, design, bench, coverage and mutant checks for release
+  1.4 (``make rel14-function``),
 - every own check on its bad case.
 
 From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
@@ -119,6 +123,26 @@ Layout and sign-off
        excerpt and the sensor reports
      - 77 minutes from a fresh clone (commit 7b3b692), the whole run 39
        of them
+   * - ``make rel14-sources``, ``make rel14-function``
+     - 1.1's RTL and bench with ``rel14/rtl.patch`` and ``rel14/tb.patch``
+       in ``build/rel14/src``, then lock, design, bench, coverage and
+       mutants of ``signoff/ackee_dir-rel14.toml``
+     - about 8 minutes
+   * - ``make rel14-synth``, ``make rel14-layout``
+     - synthesis of the 1.4 RTL for 832 ps, then the 1.4 flow to GDS
+       (variant ``rel14``, ``flow/rel14/``)
+     - about 2 and 9 minutes at 8 threads
+   * - ``make rel14-signoff``
+     - ``make rel14-layout`` and ``make rel14-references`` (1.3's layout and
+       what 1.3's run needs), then the 1.4 views, the whole run of
+       ``signoff/ackee_dir-rel14.toml``, ``make rel14-own-checks``, the timing
+       excerpt and the sensor reports
+     - not run as a whole
+   * - ``make rel13-path-skew``, ``make rel14-path-skew``
+     - the 20 worst setup paths at the tree stage and after global route,
+       with the launch and capture clock arrivals, the skew against the path
+       and any hold buffer on it, in ``build/reports-VARIANT/``
+     - about 2 minutes
 
 Every part of a sign-off target runs even when an earlier one fails. ``signoff
 run signoff/NAME.toml --release`` applies the release bars to a built layout.

@@ -20,6 +20,29 @@ gave SIGNOFF PASS) and from the project's own checks on the same layout. A
 later run replaces them in those places only. Every other figure is a
 requirement or a setting of the constraints and the flow.
 
+Release 1.4 (candidate)
+-----------------------
+
+Release 1.4 is the 1.2 GHz slice with more room at stage 2 and a 10-entry
+device hold (Plan, Release 1.4). It is not released: its layout misses the
+area, power and clock-insertion goals (release notes of 1.4), so the top
+keeps 1.3. If a later 1.4 closes them, these things change for the top:
+
+- The slice completes at least 99.5% of cycles on each path on average over
+  a 3,000-cycle window with both ports offering in every cycle, and at least
+  99.0% in every window (Interface specification, Throughput and latency).
+  1.3 reaches about 99.2% and 99.1%, with windows down to 98.3%.
+- ``PARAMS[23:16]`` reads 10 device hold entries (8 before).
+- The latency, the readies' rules, the ordering rules, the ports, the pins,
+  the pin order and the outline stay 1.3's, and the abstract in
+  ``views/ackee_dir-rel14/`` equals 1.3's.
+- The timing models, the chain table and the power figure are new. Each of
+  the 16 core scan chains grows by about 80 flops, since the netlist has
+  1,290 more flops.
+- The mean insertion at the ``clk`` registers of the candidate layout is
+  334.4, 241.6 and 188.6 ps at SS, TT and FF, 10.9, 9.4 and 7.5 ps over 1.2's
+  and over the 5 ps that these notes promise. That is one of the open goals.
+
 Release 1.3
 -----------
 

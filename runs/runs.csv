@@ -53,3 +53,9 @@ rel13-trial-11 (recovery floors to 30 ps; ECO setup target 2 ps),2026-12-24,7271
 rel13-trial-12 (port-register slew guard 60 ps),2026-12-24,e1a082f,6_final (ECO stage +1.17 ps; hand-off extraction stopped on 853 open nets; dropped),1.2,0,5.4,0,,
 rel13-trial-13 (ECO stage: port-register steps on the extracted layout; threshold voltage only),2026-12-25,f976957 work tree,6_final (sign-off timing group: port registers within 15.8 ps of the mean at SS),3.2,0,5.2,0,0,
 rel13-trial-14 (ECO stage: port-register steps; threshold voltage and buffer size),2026-12-25,5d3311c,6_final (whole sign-off run with --record: port skew 13.4 ps; device-read rate 98.83% missed; power 169.59 mW),2.2,0,5.1,0,0,14265
+rel14-layout-1 (RTL before the review's fixes; 1.3 flow),2026-12-25,c4ea161 work tree,6_final (ECO stage +3.18 ps setup; area over the goal),3.2,0,5.7,0,0,15561
+rel14-layout-2 (1.4 RTL; 1.3 flow),2026-12-25,e20fd8a work tree,6_report (failed: RCX-0577 326 open nets after the ECO stage's second round),1.9,0,5.2,0,,
+rel14-layout-3 (ECO stage routes nets that a repair left unwired),2026-12-25,a376449,6_final (sign-off slack group passed; power about 171.2 mW; mean insertion +34.9 ps at SS),2.1,0,5.2,0,0,15567
+rel14-trial-ungated (queue payload as enable flops),2026-12-25,e20fd8a work tree with a patched RTL,6_final (tree 1053 buffers; mean insertion +28.9 ps at SS; dropped),3.8,0,6.0,0,0,15812
+rel14-layout-4 (no root buffer),2026-12-25,1cf424f,6_final (mean insertion +10.9 ps at SS; rebuilt as layout 6 with the same figures),16.9,0,5.8,0,0,15599
+rel14-layout-5 (no root buffer; slew aim 50 ps),2026-12-25,a376449 work tree,6_final (mean insertion +21.2 ps at SS; dropped),5.1,0,5.7,0,0,15510

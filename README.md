@@ -26,6 +26,7 @@ edges and the sensor's 5 um halo dashed.
 | 1.1 | a clear of the error counters from the register port (`CTRL.ERR_CLEAR`), made as an ECO on the routed layout of 1.0 | SIGNOFF PASS, whole run of commit 956f860 | `doc/release-1.1.rst` |
 | 1.2 | a new layout of the 1.1 function that drops in for 1.1 and gives back most of the cells and area that hold repair took in 1.0 | SIGNOFF PASS on the layout of commit d504fd2, with `--record` and `--release` | `doc/release-1.2.rst` |
 | 1.3 | the 1.2 GHz speed grade of 1.2: the 1.1 RTL closed at 832 ps, a drop-in for 1.2 | SIGNOFF OPEN on the layout of commit 5d3311c (record in 5f6ea4b): every check and goal passed but one, the bench's device-read rate (98.83%, goal 99%), which stays open | `doc/release-1.3.rst` |
+| 1.4 (candidate) | the successor of 1.3: a change at stage 2 and a 10-entry device hold, so both paths complete at least 99.5% of cycles on average and 99.0% in every window at 1.2 GHz | not released: the function is done (throughput check, bench, coverage and mutants pass), the layout meets the clock but misses its area, power and clock-insertion goals, which stand in `signoff/pending` | `doc/release-1.4.rst` |
 
 ## Targets of release 1.3
 
@@ -62,6 +63,21 @@ power is an estimate. The figures of 1.0 to 1.2 are in their release notes.
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passed but the device-read goal above, which stands in `signoff/pending` | open |
 
 ## Closed and open
+
+Release 1.3 remains SIGNOFF OPEN on the device-read draw, and 1.4 is its
+successor. For 1.4 (release notes of 1.4, commits f9cc262 to 1cf424f):
+closed are the count of lost stage-1 slots by cause (`make slot-count`), the
+plan and its review (DR-45 to DR-58), the RTL and bench patches, the
+throughput check in CI (24 seeds at 832 ps: host completions 99.73% on
+average and 99.57% in the lowest window, device 99.64% and 99.23%; 1.1
+fails it), the flow variant `rel14` with the fixed threshold-voltage
+recovery and the ECO stage's reroute, and layouts that meet 832 ps at
+sign-off's slack group. Open are the 1.4 cell area (15,599 um2 against
+14,996), power (about 172 mW against 170.2) and mean clock insertion (10.9
+ps over 1.2's at SS against 5), after three attempts each, so there is no
+1.4 release; no whole sign-off run and no `make signoff` of five releases
+were made, and the pipeline model is not brought to 1.4.
+
 
 Closed: the 1.3 plan and its review (DR-37 to DR-44, three serious, fixed in
 the plan and the flow), the 1.3 flow variant (synthesis for 832 ps, the RVT
