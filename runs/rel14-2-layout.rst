@@ -119,5 +119,24 @@ macro Liberty power, which with the macros' fixed budgets of 53.26 mW is
 gating of the queue payload saves what it was planned to save; the new
 logic costs about 2.1 mW more than the plan's estimate.
 
-What was not run: a whole sign-off run of 1.4, and so its DRC, LVS, IR,
-port-skew and latency figures; the clock and goal groups on layouts 4 and 5.
+Layout 6 is layout 4's flow built again from the committed variant (commit
+1cf424f), with the same stage figures. Sign-off's groups size, placement,
+slack, power, clocks and goals on it (excerpt
+``runs/signoff/rel14-groups_1cf424f.txt``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 359 s
+   PASS  clocks       16 of 16 items passed, 2216 s
+   FAIL  goals        6 of 12 items passed, 0 s
+           fail power_mw: 172.28 (at most 170.2)
+           fail cell_area_um2: 15599 (at most 14996)
+           fail clock_latency_ns/max: 0.33857 (at most 0.3322)
+
+Setup slack is +17.1 ps and hold +5.7 ps, 102,742 cells are placed (goal at
+most 102,896), the port-register skew is 8.4 ps (16.3) and the tree's power
+7.22 mW. The three bench goals were not measured by these groups.
+
+What was not run: a whole sign-off run of 1.4, and so its DRC, LVS, IR, views
+comparison, frozen table and record; the 1.4 own checks other than the clock
+check and the hold-cell count.
