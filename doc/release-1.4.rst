@@ -108,7 +108,9 @@ Open
   banks in place of sixteen third entries, with a plan, review and trials of
   its own), or goals for area, power and insertion that allow the rates.
 * No whole sign-off run of 1.4 was made, and so no DRC, LVS, IR, views
-  comparison or record; the own checks of 1.4 ran only in part (clock check,
-  hold cells).
+  comparison or record; of the 1.4 own checks only these ran: the reset run,
+  the scan shift, the floorplan check with the 1.4 chain table and the hold
+  cells over every stage (1,854 against 4,000) passed, and the clock check
+  failed on the mean insertion; its macro-offset targets are still 1.3's.
 * The pipeline model (``make model``) has not been brought to the new
   stage 2.
