@@ -541,7 +541,7 @@ the reviewer's findings were serious.
      - Neither path holds more than two of a bank's three entries, and the
        host takes a single free entry when the device access of the cycle
        may not enter.
-     - ``test=bank_stream``
+     - open: no directed test yet (the reviewer's model case only)
    * - DR-51
      - With the strict preferences, host and device accesses to one bank in
        each cycle, stepping through banks 1 to 15, keep a preferred bank in
@@ -551,7 +551,7 @@ the reviewer's findings were serious.
      - serious
      - A preferred bank goes first only up to the end of the round-robin
        pointer's lap, which ends with the lowest request.
-     - ``test=bank_lap``
+     - open: no directed test yet (the reviewer's model case only)
    * - DR-52
      - The plan's own projection gives 15,365 um2 of cells against the goal
        of 14,996, and names no saving. The trial of items 2 to 4 on

@@ -43,7 +43,10 @@ installs the packages it needs first. It runs:
 - every own check on its bad case.
 
 From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
-(10 to 13 minutes before the 1.3 parts, commits 96a3a1d and 3450b79).
+(10 to 13 minutes before the 1.3 parts, commits 96a3a1d and 3450b79), and
+26.7 minutes at commit 1d3a71a with the 1.4 parts, of which 1.4's bench,
+coverage and mutants take about 7 and the throughput check under a minute.
+That is over the 20 minutes that CI should keep to.
 
 Throughput
 ----------
