@@ -5,7 +5,8 @@ Release 1.4 is the 1.2 GHz slice with a functional change at stage 2 and in
 the device hold, so that both paths keep up with ports that offer in every
 cycle (Plan, Release 1.4). The die, ports, pins and pin order are 1.3's, the
 7-cycle latency and every ordering rule stay, and ``PARAMS[23:16]`` reads 10
-device hold entries. The function is done and verified. The layout meets the
+device hold entries. The function passes the bench, the throughput check and coverage; two
+mutants still survive. The layout meets the
 832 ps clock but misses three of its goals, so 1.4 is not released and 1.3
 stays the current release (SIGNOFF OPEN on its device-read rate).
 
@@ -114,3 +115,8 @@ Open
   failed on the mean insertion; its macro-offset targets are still 1.3's.
 * The pipeline model (``make model``) has not been brought to the new
   stage 2.
+* Sign-off's mutant check on 1.4 passes its score (``make rel14-function``)
+  but leaves two survivors in ``bank_dispatch``: mutant 25 (bank 11 always
+  counted as preferred for the host pick) and mutant 92 (a free queue entry
+  marked caught). Each needs a test of the specified behaviour. The directed
+  tests of the review's failing cases (DR-50, DR-51) are not written yet.

@@ -26,7 +26,7 @@ edges and the sensor's 5 um halo dashed.
 | 1.1 | a clear of the error counters from the register port (`CTRL.ERR_CLEAR`), made as an ECO on the routed layout of 1.0 | SIGNOFF PASS, whole run of commit 956f860 | `doc/release-1.1.rst` |
 | 1.2 | a new layout of the 1.1 function that drops in for 1.1 and gives back most of the cells and area that hold repair took in 1.0 | SIGNOFF PASS on the layout of commit d504fd2, with `--record` and `--release` | `doc/release-1.2.rst` |
 | 1.3 | the 1.2 GHz speed grade of 1.2: the 1.1 RTL closed at 832 ps, a drop-in for 1.2 | SIGNOFF OPEN on the layout of commit 5d3311c (record in 5f6ea4b): every check and goal passed but one, the bench's device-read rate (98.83%, goal 99%), which stays open | `doc/release-1.3.rst` |
-| 1.4 (candidate) | the successor of 1.3: a change at stage 2 and a 10-entry device hold, so both paths complete at least 99.5% of cycles on average and 99.0% in every window at 1.2 GHz | not released: the function is done (throughput check, bench, coverage and mutants pass), the layout meets the clock but misses its area, power and clock-insertion goals, which stand in `signoff/pending` | `doc/release-1.4.rst` |
+| 1.4 (candidate) | the successor of 1.3: a change at stage 2 and a 10-entry device hold, so both paths complete at least 99.5% of cycles on average and 99.0% in every window at 1.2 GHz | not released: the throughput check, bench and coverage pass, and the mutant check passes its score with two survivors that still need tests, the layout meets the clock but misses its area, power and clock-insertion goals, which stand in `signoff/pending` | `doc/release-1.4.rst` |
 
 ## Targets of release 1.3
 
