@@ -120,3 +120,10 @@ Open
   counted as preferred for the host pick) and mutant 92 (a free queue entry
   marked caught). Each needs a test of the specified behaviour. The directed
   tests of the review's failing cases (DR-50, DR-51) are not written yet.
+* The lap bound of the stage-2 pick is weaker than the plan states: the
+  device pointer wraps from bank 15 to 0 and starts a new lap, so with host
+  and device accesses to one bank stepping up from bank 1 to 15 and a device
+  backlog, a device read in bank 0 waits until the stream ends (128 cycles in
+  a trial bench run). Directed tests for DR-50, DR-51 and the two mutants
+  were written afterwards but not landed; the RTL or the plan's claim must
+  change first.
