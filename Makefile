@@ -21,6 +21,7 @@ include flow/handoff.mk
 include tools/sims.mk
 include tests/scan/scan.mk
 include eco/eco.mk
+include rel15/rel15.mk
 include rel14/rel14.mk
 include tools/bench.mk
 include tests/throughput/throughput.mk
