@@ -32,6 +32,8 @@ include flow/rel13/checks.mk
 include flow/rel13/release.mk
 include flow/rel14/checks.mk
 include flow/rel14/release.mk
+include flow/rel15/checks.mk
+include flow/rel15/release.mk
 
 SIGNOFF_CONFIG := signoff/ackee_dir.toml
 SIGNOFF_OUT := build/signoff

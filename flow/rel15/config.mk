@@ -1,0 +1,11 @@
+# ORFS settings of release 1.5 (FLOW_VARIANT=rel15): those of 1.3, with the
+# threshold-voltage recovery of 1.4 (Plan, Release 1.5)
+include $(dir $(lastword $(MAKEFILE_LIST)))../rel13/config.mk
+
+export REL14_DIR = $(FLOW_DIR)/rel14
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/rel15/synth/ackee_dir.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Global route
+# Cells of a barred size keep their threshold voltage in the recovery, as in 1.4.
+export POST_GLOBAL_ROUTE_TCL = $(REL14_DIR)/grt_post.tcl
