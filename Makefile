@@ -11,8 +11,8 @@
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
 #                 and the own checks, for release 1.0, its ECO (release 1.1),
-#                 the new layout of release 1.2, its speed grade (1.3) and
-#                 release 1.4
+#                 the new layout of release 1.2, its speed grade (1.3),
+#                 release 1.4 and release 1.5
 
 include flow/flow.mk
 include flow/checks.mk
@@ -72,8 +72,9 @@ signoff: final
 	$(MAKE) --no-print-directory rel12-signoff || failed="$$failed rel12"; \
 	$(MAKE) --no-print-directory rel13-signoff || failed="$$failed rel13"; \
 	$(MAKE) --no-print-directory rel14-signoff || failed="$$failed rel14"; \
+	$(MAKE) --no-print-directory rel15-signoff || failed="$$failed rel15"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, releases 1.0, 1.1, 1.2, 1.3 and 1.4"
+	echo "make signoff: the hand-off views, the sign-off runs and every own check passed, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5"
 
 # Worst setup path at SS and hold path at FF of the sign-off run, and the ten
 # worst endpoints of each path group
