@@ -671,10 +671,11 @@ with the slice, and it relies on them for the following.
 * The host header may change while valid is high and no ready has taken it, as
   on the CXL link. Req and RwD headers share the wires and have a ready each.
 * ``dram_req_hdr[95:0]`` is the host header unchanged and ``[103:96]`` the
-  lookup result. ``dram_req_valid`` holds its header until ``dram_req_ready``,
-  and backpressure stalls the RwD path first, then the Req path. The scheduler
-  returns a BIConflictAck only behind every completion for that line that it
-  was given earlier.
+  lookup result. ``dram_req_valid`` holds its header until ``dram_req_ready``.
+  DRAM-side backpressure lowers both readies in the same cycle, and
+  ``host_req_ready`` also falls while 16 Req-class headers are outstanding. The
+  scheduler returns a BIConflictAck only behind every completion for that line
+  that it was given earlier.
 * A device read is a request for permission. The agent reads DRAM itself once
   ``dev_gnt_valid`` returns its tag, and grants can come out of request order.
 * The register port takes one access at a time.

@@ -326,7 +326,8 @@ behind every completion for that line that it has already been given.
      - that head (0 when ``hit`` is low)
    * - 99
      - alloc
-     - the line is now owned by the requesting head
+     - a read taking ownership left the line owned by the requesting head (also
+       when it owned it already); 0 for every other action
    * - 100
      - release
      - the requester's ownership was removed
@@ -368,8 +369,11 @@ Tracker behaviour
 
 The tracker holds, for each line, at most one owning head. Requests to one line
 are looked up one after another in their bank, in the order in which they pass
-the slice's recall check (an internal point a fixed number of cycles behind the
-port). For a host request from head ``h`` to line ``X``:
+the slice's recall check (an internal point that a request reaches a fixed
+number of cycles after its transfer when nothing waits). A request can wait
+before the check while the DRAM side stalls, while replays pass it first or
+while its bank's queue is full. For a host request from head ``h`` to line
+``X``:
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +414,8 @@ side until its replay, and its ``replay`` bit is then set.
 A device read of ``X`` that finds it owned by a head recalls it and waits. When
 ``X`` is not owned, the read is granted, but never while a MemWr or MemWrPtl to
 ``X`` that transferred at the host port two or more cycles earlier is still
-waiting to leave on the DRAM side.
+waiting to leave on the DRAM side. A grant comes no earlier than the cycle after
+that write leaves.
 
 Allocation
 ~~~~~~~~~~
@@ -434,15 +439,16 @@ While a recall of ``X`` is outstanding, every Req-class header to ``X`` and
 every device read of ``X`` waits, whenever it arrived, including headers
 already inside the slice when the recall was created. RwD headers (MemWr,
 MemWrPtl, BIConflict) never wait, so a BIConflict to ``X`` overtakes the
-Req-class headers held on ``X``, but not those that have already left toward
-the DRAM side or that will leave ahead of it. A head must send its BIRsp only
-after its writeback of the line, if any, has completed.
+Req-class headers held on ``X``, but it leaves behind every earlier header to
+``X`` that is not held. A head must send its BIRsp only after its writeback of
+the line, if any, has completed.
 
 When the BIRspI comes, the device reads held on ``X`` are looked up again
 first, then the held host headers, in the order in which they arrived. Because
 the device reads go first, a device read waits for at most two recalls of its
 line. A new request to ``X`` that arrives while the held ones are being replayed
-joins behind them.
+joins behind them. It may or may not wait in the hold queue, and its ``replay``
+bit says which.
 
 A device read of ``X`` that finds ``X`` owned by head ``h`` needs a recall
 entry of ``h``, and waits while ``h`` has none to give it. The entries of ``h``
@@ -465,28 +471,38 @@ Order
 * Two Req-class headers to one line from any heads leave on the DRAM side in
   the order in which they transferred.
 * Two RwD headers to one line leave in the order in which they transferred.
-* Between the classes, and between different lines, the order is free.
-* A device read may be granted before or after a host header to its line that
-  transferred at about the same time; the rules above bound only reads of
-  lines owned before the device read transferred, and pending writes.
+* Between the classes, and between different lines, the order is free, except
+  that a BIConflict leaves behind every earlier header to its line that is not
+  held.
+* A host header and a device read to one line are ordered by when they pass the
+  recall check, so a device read may be granted before or after a host header
+  to its line that transferred at about the same time. The rules above bound
+  only reads of lines owned before the device read transferred, and pending
+  writes.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With addresses spread evenly over banks and no recalls, the slice takes one
-host header and one device read in every cycle. An uncontended host header
-leaves on the DRAM side 7 cycles after it transferred (the requirements allow
-8), and an uncontended device read is granted 7 cycles after it transferred.
+host header and one device read in every cycle. "Addresses spread evenly"
+means that every 16 consecutive requests of a port go to the 16 banks once
+each, in any order. An uncontended host header leaves on the DRAM side 7 cycles
+after it transferred (the requirements allow 8), and an uncontended device read
+is granted 7 cycles after it transferred.
 
-With both ports offering in every cycle, addresses spread evenly and the
-recalls that the workload's ownership changes cause, release 1.4 completes
-at least 99.5% of cycles on each path on average over a 3,000-cycle window,
-and at least 99.0% in every such window: host headers leaving on the DRAM
-side and device grants, each counted per cycle of the window. A port's ready
-may still fall for a few cycles while a backlog of replays or bank conflicts
-drains, and no rule above depends on how often it does. Releases 1.0 to 1.3
-reach about 99.2% (host) and 99.1% (device) on average, with windows down to
-98.3%.
+The sustained workload offers a host header and a device read in every cycle,
+with addresses spread evenly and the DRAM side always ready, and 60% of the
+host headers are Req-class and 40% RwD (when only one class's ready is high, a
+header of that class is offered). A host read goes to a line that another head
+owns with probability 0.3%, and a device read to a line that some head owns
+with probability 0.2%, so these reads recall their line. On this workload,
+release 1.4 completes at least 99.5% of cycles on each path on average over a
+3,000-cycle window, and at least 99.0% in every such window: host headers
+leaving on the DRAM side and device grants, each counted per cycle of the
+window. A port's ready may still fall for a few cycles while a backlog of
+replays or bank conflicts drains, and no rule above depends on how often it
+does. Releases 1.0 to 1.3 reach about 99.2% (host) and 99.1% (device) on
+average, with windows down to 98.3%.
 
 Snoops and responses
 --------------------
@@ -550,7 +566,8 @@ rule that matches decides:
    * - BITag bits 11 to 7 not zero, bits 6 to 5 not ``SLICE_ID``, entry at or
        above ``RECALL_DEPTH``, or entry free
      - dropped, ``ERR_RSP_STRAY``
-   * - entry's BISnp has not left yet
+   * - entry's BISnp has not left yet (a BIRsp in the cycle in which its BISnp
+       is on ``snp{h}_valid`` counts as after it)
      - dropped, ``ERR_RSP_EARLY``
    * - entry has already had its BIRspI
      - dropped, ``ERR_RSP_DUP``
@@ -582,12 +599,8 @@ An access starts with ``reg_req`` high for one ``clk_reg`` cycle, with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. The slice
 answers with ``reg_ack`` high for one cycle, and ``reg_rdata`` valid in that
 cycle for a read. The next access may start in the cycle after ``reg_ack``. A
-``reg_req`` while an access is in progress is ignored. Accesses to the
-configuration and sensor registers are acknowledged in the next cycle. Reads
-of the status and error registers take a fresh copy from the core and are
-acknowledged within 16 ``clk_reg`` cycles, or, while ``rst_n`` is asserted or
-the core is initializing, once the core has come out of reset. Unmapped
-addresses read 0 and ignore writes. Every register is 32 bits wide.
+``reg_req`` while an access is in progress is ignored. Every register is 32
+bits wide.
 
 .. list-table::
    :header-rows: 1
@@ -666,15 +679,34 @@ addresses read 0 and ignore writes. Every register is 32 bits wide.
      - ``[11:0]`` last code, ``[16]`` a code has come since ``SENSOR_SEL`` was
        written
 
+Every access but a read of ``STATUS`` or an error counter is acknowledged in
+the next cycle, writes to read-only registers and unmapped addresses included.
+Such a read takes a fresh copy from the core and is acknowledged within 16
+``clk_reg`` cycles. A read during the initialization walk is answered as in
+service, and ``STATUS`` then reads 2. One requested while ``rst_n`` is asserted
+completes after the release and may read ``STATUS`` 0. Unmapped addresses, and
+bits that the table does not name, read 0 and ignore writes. An address that is
+not a multiple of 4 is unmapped.
+
 Each error counter is 16 bits in ``[15:0]`` and stops at ``0xFFFF``. The
 counters are cleared by ``rst_n`` and held at 0 by ``CTRL.ERR_CLEAR``. All
-error counters count per event, and for all four heads together.
+error counters count per event, and for all four heads together. A counter
+counts its event within 3 ``clk`` cycles of the event at the port (the transfer
+of a header with a reserved opcode, a BIRsp, a credit pulse). ``ERR_PARITY``
+counts a lookup's error no later than the cycle in which its header leaves or
+is held, or its read is granted.
+
+``CTRL.SLICE_ID`` is written before traffic starts and must not change while a
+recall is open.
 
 While ``CTRL.PARITY_INJECT`` is set, every tracker row that is written stores
-the wrong parity in each of its four entries. A later lookup of that set finds
-the error, counts it once, treats the bad entries as unowned and sets the
-``error`` bit of its DRAM-side result. The bad entries are rewritten with good
-parity by the next write of the row while the bit is clear.
+the wrong parity in each of its four entries. A lookup writes its row when it
+releases, recalls or allocates, and when a read taking ownership hits its own
+line. Other lookups leave the row. A later lookup of that set finds the error,
+counts it once, treats the bad entries as unowned and sets the ``error`` bit of
+its DRAM-side result. The bad entries are rewritten with good parity by the
+next write of the row while the bit is clear. The initialization walk leaves
+every row free and good, whatever the value of ``PARITY_INJECT``.
 
 The configuration (``CTRL``) lives in the register block. The register block
 sends the whole of it into the core again and again, one copy every 7
@@ -758,11 +790,11 @@ The bit and the resets:
   release (ERR_CLEAR at 0) has reached the core, within 7 ``clk_reg`` cycles of
   the release.
 - An access that is in progress when ``rst_reg_n`` falls may still be
-  acknowledged (see Resets). Let S be the ``clk_reg`` cycle in which
-  ``rst_reg_n`` falls. A write of 1 acknowledged in cycle S may still reach the
-  core's copy, and then holds the counters at 0 until the first copy after the
-  release, although ``CTRL`` reads 0 after the reset. A write acknowledged in
-  cycle S+1 or later is lost with the rest of ``CTRL``.
+  acknowledged (see Resets, which defines cycle S). A write of 1 acknowledged
+  in cycle S may still reach the core's copy, and then holds the counters at 0
+  until the first copy after the release, although ``CTRL`` reads 0 after the
+  reset. A write acknowledged in cycle S+1 or later is lost with the rest of
+  ``CTRL``.
 
 Thermal sensor
 --------------
@@ -798,10 +830,13 @@ reset at a clock edge. The clocks must run while a reset is asserted.
 
 While ``rst_n`` or the initialization walk holds the core,
 ``host_req_ready``, ``host_rwd_ready`` and ``dev_req_ready`` are low, no snoop,
-DRAM-side header or grant is sent, and BIRsps and credit pulses are ignored.
-After ``rst_n`` ends, the banks clear their 256 rows, and the core waits for a
-full copy of the configuration. The readies rise after both, about 260 ``clk``
-cycles after ``rst_n`` rises when ``clk_reg`` is running and not in reset.
+DRAM-side header or grant is sent, and BIRsps and credit pulses are ignored. In
+the cycle in which ``rst_n`` falls and the two after it, the ports may still
+transfer and send, until the synchronized reset reaches them. What they take is
+cleared with the pipeline. After ``rst_n`` ends, the banks clear their 256 rows,
+and the core waits for a full copy of the configuration. The readies rise after
+both, about 260 ``clk`` cycles after ``rst_n`` rises when ``clk_reg`` is
+running and not in reset.
 While ``rst_reg_n`` alone is asserted, the core keeps working with its last
 copy of the configuration, and takes the defaults once the register block comes
 out of reset.
@@ -814,12 +849,12 @@ numbers, BITags and credits restart. BIRsps and credit pulses that arrive after
 While ``rst_reg_n`` is asserted, requests are ignored, and so are those in the
 first two ``clk_reg`` cycles after it rises: the third rising edge after the
 release is the first to take one. An access that is in progress when
-``rst_reg_n`` is asserted may still be acknowledged in the first two cycles of
-the reset, because the reset reaches the register block two cycles late. A read
-of ``STATUS`` or an error counter that is in progress when ``rst_n`` is asserted
-returns the values from before the reset if the core had already taken its copy,
-and otherwise completes after the core leaves reset with the values from after
-it.
+``rst_reg_n`` is asserted may still be acknowledged in cycles S to S+2, where S
+is the ``clk_reg`` cycle in which ``rst_reg_n`` falls, because the reset
+reaches the register block through its synchronizer. A read of ``STATUS`` or an
+error counter that is in progress when ``rst_n`` is asserted returns the values
+from before the reset if the core had already taken its copy, and otherwise
+completes after the core leaves reset with the values from after it.
 
 Test
 ----

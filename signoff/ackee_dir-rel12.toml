@@ -89,14 +89,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync_core.u_sync.stage_first"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through the two-flop reset synchronizer on clk"
+reason = "asynchronous core reset, asserted and released through the two-flop reset synchronizer on clk; the clock must run"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
 to = ["u_rst_sync_reg.u_sync.stage_first"]
 modes = ["func"]
-reason = "asynchronous register-port reset, asserted at once and released through the two-flop reset synchronizer on clk_reg"
+reason = "asynchronous register-port reset, asserted and released through the two-flop reset synchronizer on clk_reg; the clock must run"
 
 [[crossing]]
 scheme = "qualified"
