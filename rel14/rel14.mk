@@ -1,5 +1,6 @@
 # Release 1.4: the function of 1.1 with the stage-2 and port changes of the
-# 1.4 plan, as a patch on 1.1's RTL and one on 1.1's bench
+# 1.4 plan, as a patch on 1.1's RTL and one on 1.1's bench, then the repairs
+# of release 1.5 on the 1.4 RTL and their cases on the 1.4 bench
 # make rel14-sources     1.1's RTL and bench (make eco-sources), patched, in build/rel14/src
 # make rel14-function    lock, design, bench, coverage and mutants on the patched copy
 # Include after eco/eco.mk.
@@ -15,12 +16,13 @@ REL14_RTL := $(addprefix $(REL14_SOURCES)/,$(RTL_SOURCES))
 
 rel14-sources: $(REL14_STAMP)
 
-$(REL14_STAMP): $(ECO_STAMP) $(call content,rel14/rtl.patch rel14/tb.patch)
+REL14_PATCHES := rel14/rtl.patch rel14/tb.patch rel14/repair_rtl.patch rel14/repair_tb.patch
+
+$(REL14_STAMP): $(ECO_STAMP) $(call content,$(REL14_PATCHES))
 	rm -rf $(REL14_SOURCES)
 	mkdir -p $(REL14_SOURCES)
 	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(REL14_SOURCES)/
-	if [ -s rel14/rtl.patch ]; then patch -p1 -s -d $(REL14_SOURCES) < rel14/rtl.patch; fi
-	if [ -s rel14/tb.patch ]; then patch -p1 -s -d $(REL14_SOURCES) < rel14/tb.patch; fi
+	for patch in $(REL14_PATCHES); do patch -p1 -s -d $(REL14_SOURCES) < $$patch || exit 1; done
 	touch $@
 
 rel14-function: $(REL14_STAMP)

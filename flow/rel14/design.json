@@ -60,14 +60,14 @@
       "+test=latency,limits",
       "+test=registers,err_clear +reg_period_ns=10.816",
       "+test=recall",
-      "+test=device,recall_catch,write_slots",
-      "+test=device_progress",
+      "+test=device,recall_catch,write_slots,device_progress",
       "+test=errors,err_saturate",
       "+test=reset_core",
       "+test=reset_reg +reg_period_ns=10.07",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=recall_again,slice_reset,bank_stream,hold_age,bank_rate,replay_join"
     ]
   },
   "spec": "doc/interface.rst",
