@@ -205,7 +205,8 @@ A line is 64 bytes, so the 46-bit device address gives a 40-bit line address
      - 26-bit tag
 
 The slice does not check ``L[1:0]``. The transaction layer routes by them. In a
-BISnp the slice writes ``CTRL.SLICE_ID`` there. Two requests are "to the same
+BISnp the slice writes its slice number there, which is ``CTRL.SLICE_ID`` as
+last written (Resets says what ``rst_reg_n`` does to it). Two requests are "to the same
 line" when ``L[39:2]`` is equal.
 
 Host header
@@ -362,7 +363,11 @@ Device read and grant
 A device read transfers when ``dev_req_valid`` and ``dev_req_ready`` are high.
 The slice answers each one with exactly one grant, ``dev_gnt_valid`` high for
 one cycle with its tag. Grants need not come in request order. A device read
-never changes the tracker.
+never changes the tracker. Device reads that wait to pass the recall check,
+because the check is busy or because a completed recall released them, pass it
+in turn, so that at most seven other waiting reads go ahead of one (nine in
+release 1.4). Releases 1.0 to 1.3 send the waiting read of the lowest entry
+first, and a read can then wait for as long as new reads keep coming.
 
 Tracker behaviour
 -----------------
@@ -448,7 +453,14 @@ first, then the held host headers, in the order in which they arrived. Because
 the device reads go first, a device read waits for at most two recalls of its
 line. A new request to ``X`` that arrives while the held ones are being replayed
 joins behind them. It may or may not wait in the hold queue, and its ``replay``
-bit says which.
+bit says which. A device read of ``X`` that reaches the recall check while the
+held device reads are still passing it may go with them, ahead of the held host
+headers (with one held device read, a read that transfers up to 2 cycles after
+the BIRspI). One that arrives once the held host headers have begun to be
+looked up again waits until all of them have been. A request
+that is looked up again waits only for recalls of ``X`` that are still
+outstanding, and not for another completed recall of ``X`` whose held requests
+are still being looked up again.
 
 A device read of ``X`` that finds ``X`` owned by head ``h`` needs a recall
 entry of ``h``, and waits while ``h`` has none to give it. The entries of ``h``
@@ -489,6 +501,18 @@ means that every 16 consecutive requests of a port go to the 16 banks once
 each, in any order. An uncontended host header leaves on the DRAM side 7 cycles
 after it transferred (the requirements allow 8), and an uncontended device read
 is granted 7 cycles after it transferred.
+
+A request that changes no owner holds its bank one cycle, so such requests go
+into one bank at one a cycle. A read that takes ownership holds its bank two
+cycles, and so does a request that finds its line owned and releases, recalls
+or waits on it. A device agent whose reads of unowned lines all go to one bank
+is therefore granted one read a cycle, each 7 cycles after its transfer. When
+host headers and device reads wait for the same bank, they take its queue
+entries in turn. While device reads stream into one bank, a host header to
+that bank leaves within 9 cycles of its transfer, and so do the host headers
+behind it to other banks. Releases 1.0 to 1.3 hold a bank two cycles for every
+request but a lookup, and let device reads that stream into one bank keep the
+host headers out of it, and with them every host header behind.
 
 The sustained workload offers a host header and a device read in every cycle,
 with addresses spread evenly and the DRAM side always ready, and 60% of the
@@ -711,8 +735,9 @@ every row free and good, whatever the value of ``PARITY_INJECT``.
 The configuration (``CTRL``) lives in the register block. The register block
 sends the whole of it into the core again and again, one copy every 7
 ``clk_reg`` cycles in service, so a write reaches the core within 9 ``clk_reg``
-cycles of its acknowledge and the core's copy is never older than that. The
-next section gives the exact times.
+cycles of its acknowledge and the core's copy is never older than that, except
+for the slice number after ``rst_reg_n`` (see Resets). The next section gives
+the exact times.
 
 Clearing the error counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,7 +819,8 @@ The bit and the resets:
   in cycle S may still reach the core's copy, and then holds the counters at 0
   until the first copy after the release, although ``CTRL`` reads 0 after the
   reset. A write acknowledged in cycle S+1 or later is lost with the rest of
-  ``CTRL``.
+  ``CTRL``. A write of ``CTRL`` acknowledged in cycle S may likewise still set
+  the core's slice number, which it then keeps.
 
 Thermal sensor
 --------------
@@ -838,8 +864,15 @@ and the core waits for a full copy of the configuration. The readies rise after
 both, about 260 ``clk`` cycles after ``rst_n`` rises when ``clk_reg`` is
 running and not in reset.
 While ``rst_reg_n`` alone is asserted, the core keeps working with its last
-copy of the configuration, and takes the defaults once the register block comes
-out of reset.
+copy of the configuration. Once the register block is out of reset, the core
+takes ``PARITY_INJECT`` and ``ERR_CLEAR`` at 0 from the first copy but keeps
+its slice number, because recalls that are open or queued carry it. ``CTRL``
+reads 0, and the core takes a ``SLICE_ID`` again only from a write of ``CTRL``
+made after the release. After ``rst_n`` the core's slice number is 0 until it
+takes a ``SLICE_ID`` that was written since the register block's last reset.
+Releases 1.0 to 1.3 take the slice number 0 at the first copy after
+``rst_reg_n``, so that a recall open across it, or a BISnp queued across it,
+is lost or names another slice's line when ``SLICE_ID`` is not 0.
 
 ``rst_n`` clears state that the heads share, so it must be asserted together
 with the CXL.mem transaction layer and the links of all four heads: recall

@@ -65,10 +65,20 @@ Bank port and forwarding
 Each bank macro does one read or one write a cycle. An access issued to bank
 ``b`` in cycle ``t`` is registered at the bank at the end of ``t``, reads the
 macro in ``t+1`` and is at stage 4 in ``t+2``. If it writes, the write uses the
-port in ``t+3``. Every access that can write (every kind but lookup-only)
-therefore reserves the port in ``t+3``, and ``bank_dispatch`` issues nothing
-to that bank in ``t+2``. A reservation that turns out to be unused is lost,
-which costs little at two accesses a cycle over sixteen banks.
+port in ``t+3``. A taking read nearly always writes, so it reserves the port in
+``t+3`` at issue, and ``bank_dispatch`` issues nothing to that bank in
+``t+2``. Any other access writes only when its tag is owned (a read or a
+release, or a device read whose owner has an offered entry), which stage 4
+knows only from the macro's data. The bank then raises a pause a cycle ahead,
+from the tag compare alone, and the access issued in ``t+1`` waits a cycle at
+stage 3 while the row is written. Stage 2 mirrors the bank's stage 3, and the
+path of the waiting access issues nowhere in that cycle, because the waiting
+access reaches stage 4 a cycle late, where that path's next access would meet
+it. The device path passes over a bank that may pause while it has another
+candidate. An access that changes nothing therefore holds its bank one cycle,
+and one that changes an owner two. (Releases 1.0 to 1.3 reserve the port for
+every access but a lookup, so a device read of an unowned line also holds its
+bank two cycles.)
 
 The access issued in ``t+1`` reads the macro in ``t+2``, before the write of
 ``t+3`` lands. Its stage 4 in ``t+3`` takes the row from the write register
@@ -146,9 +156,13 @@ and the header is written there, so the age order of the hold queue is the
 stage-1 order. When a recall completes, its held device reads are replayed
 first. Once they have all passed stage 1, and no access caught on the entry is
 still on its way to the hold queue, the held host headers follow, oldest first.
-A replay ignores the entry that released it at stage 1, and every other entry
-counts. A new request to the same line that reaches stage 1 meanwhile is held
-on the same entry, behind the others. The entry frees when nothing is held on
+The host release lasts while a host header is held on the entry, and the
+device release is off meanwhile, so a device read held on the entry then
+waits behind the host headers. A replay passes every entry of its line whose
+BIRspI has come and waits only for recalls that are still open, so that two
+completed recalls of one line never hold each other's replays. A new request
+to the same line that reaches stage 1 meanwhile is held on the same entry,
+behind the others. The entry frees when nothing is held on
 it, nothing caught on it is in flight, and no stage-1 compare matches it in
 that cycle. The free is reported to the holds a cycle later, from a register,
 and the wake windows count from then.
@@ -290,7 +304,11 @@ interface and the sensor run on ``clk_reg``. Two crossings join the domains,
 both four-phase request and acknowledge handshakes with two-flop synchronizers:
 the configuration goes into the core continuously, and a snapshot of the status
 and error counters comes back on request. In both, the data is held in
-registers that do not change between request and acknowledge.
+registers that do not change between request and acknowledge. The
+configuration word carries a flag that ``CTRL`` has been written since the
+register block's reset, and the core takes the slice number only from a word
+with the flag, or while it initializes, because open recalls and queued BISnps
+carry the slice number across a reset of the register block alone.
 
 Each reset passes through its own two-flop synchronizer for both edges, and the
 registers use synchronous resets, because no ASAP7 scan flop has an
@@ -983,3 +1001,74 @@ every 10 ps moved, at the price of clock power, and is not done in 1.4.
 The protocol model of the pipeline (``make model``) is 1.1's and has not been
 brought to the three-entry queues and the new picks. The bench and the
 throughput check cover the change, and the model stays an open item.
+
+Release 1.5
+-----------
+
+Release 1.5 is the function of 1.1 with six repairs, laid out at 1.2 GHz as a
+drop-in for 1.3. The die, ports, pins, pin order, the 7-cycle latency and the
+register map are 1.3's, and the RTL is 1.1's with a patch of its own. The
+repairs add no feature. Each removes a hang, a starvation, a wrong slice
+number or a lost bank cycle that the released function shows at its ports,
+and each has a bench case that fails on the 1.1 RTL (testbench, cases marked
+1.5).
+
+.. list-table:: Repairs of release 1.5
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Fault on 1.1
+     - Unit
+     - Repair
+   * - A line recalled again while the first recall's held headers replay
+       hangs: each completed entry holds the other's replays again, and
+       neither frees.
+     - ``recall_check``, ``recall_table``
+     - A replay passes every entry of its line whose BIRspI has come, from
+       the entry's ``done`` flop, and waits only for open recalls. New
+       requests still join behind a completed entry.
+   * - ``rst_reg_n`` alone sets the core's slice number to 0, so a recall
+       open across it is answered as stray and a queued BISnp names another
+       slice's line.
+     - ``reg_block``, ``core_regs``
+     - A written flag in the configuration word. The core takes the slice
+       number only from a word with the flag, or while it initializes.
+   * - A device read in every cycle into one bank keeps the host path out of
+       that bank's queue, and the in-order host path stops behind it.
+     - ``bank_dispatch``
+     - A single free entry that both paths want goes to them in turn (one
+       turn bit).
+   * - A device read in a high entry of the device hold waits as long as
+       new reads keep the low entries busy.
+     - ``device_port``
+     - The next replay is picked round robin after the last one.
+   * - A device read of an unowned line holds its bank two cycles.
+     - ``bank_dispatch``, ``tracker_bank``
+     - Only a taking read reserves the write cycle at issue. Other accesses
+       pause the bank from stage 4 when their tag is owned (Bank port and
+       forwarding).
+   * - A device read that transfers 4 cycles after a BIRspI is looked up
+       ahead of the held host header.
+     - ``recall_table``
+     - The host release lasts while a host header is held on the entry, and
+       the device release is off meanwhile.
+
+The interface specification states the new rules: the slice number at
+``rst_reg_n`` (Resets), the order of a device read that arrives while the
+held requests replay (Recalls), and the bank's rate for requests that change
+no owner. On the 1.1 bench's sustained workload the repairs also raise the
+device-read figure, since the device reads of unowned lines no longer lose a
+bank cycle.
+
+The repairs do not lengthen the recall check, the one-cycle compare of every
+registered request with every recall entry: the replay's term per entry comes
+from a flop and replaces a compare of head and entry numbers. The new pause
+is registered at the bank and again at stage 2, so the macro's data reaches
+no issue decision in the same cycle. The layout is the 1.3 flow in variant
+``rel15``, with the threshold-voltage recovery of 1.4, which leaves cells of a
+barred size at their threshold voltage.
+
+The 1.4 candidate shares the cause of every repair, and its patch series
+carries the same repairs on its own RTL (release notes of 1.4). The protocol
+model of the pipeline (``make model``) is 1.1's and has not been brought to
+the repairs.
