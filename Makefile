@@ -5,8 +5,10 @@
 #                 runs and floorplan checks, the 1.3 bench at 1.2 GHz, 1.0's
 #                 placement for the chain table's bad case, the own
 #                 checks' runs on their bad cases, the throughput check of
-#                 1.4 with its bad case, and lock, design, bench, coverage
-#                 and mutants of 1.4
+#                 1.4 with its bad case, lock, design, bench, coverage
+#                 and mutants of 1.4 and 1.5, and the 1.5 flow to global
+#                 placement with its equivalence, early run and floorplan
+#                 check, and the four-state reset run of the 1.5 RTL
 # make model      protocol models (outside CI)
 # make handoff    the hand-off views of the routed layout, in build/handoff
 # make signoff    the flow to GDS, the hand-off views, the whole sign-off run
@@ -42,7 +44,7 @@ SIGNOFF_OUT := build/signoff
 
 test: function eco-function reset-x reset-x-selftest rel12-ci rel13-ci place check-floorplan-selftest \
   check-floorplan-chains-selftest checks-selftest check-hold-cells-selftest throughput throughput-selftest \
-  rel14-function
+  rel14-function rel15-function rel15-ci rel15-reset-x
 
 # Lock, design.json, the bench on the RTL, coverage and the mutants
 function:

@@ -40,11 +40,10 @@ rel15-layout: rel15-synth
 rel15-place: rel15-synth
 	$(REL15_FLOW) place
 
-# What CI runs of 1.5: the bench at 1.2 GHz on the 1.5 RTL, then the flow to
-# global placement, its equivalence with the 1.5 RTL, the early sign-off run
-# and the floorplan check. Coverage and mutants are in make rel15-function.
+# What CI runs of the 1.5 layout: the flow to global placement, its
+# equivalence with the 1.5 RTL, the early sign-off run and the floorplan
+# check. The bench at 1.2 GHz, coverage and mutants are make rel15-function.
 rel15-ci: rel15-synth
-	signoff run $(REL15_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/rel15-bench
 	$(REL15_FLOW) equivalence early check-floorplan
 
 # Every part runs even when an earlier one fails; the target fails if any did.
