@@ -51,8 +51,37 @@ sources and ``make throughput`` at commit 7ece898 with the bench of commit
 at least 99.0%), and it fails the 1.1 RTL and the 1.1 RTL with a 12-entry
 device hold.
 
+Repairs of 1.5
+--------------
+
+The candidate shares the cause of every fault that release 1.5 repairs (Plan,
+Release 1.5), and its sources carry the same repairs: ``rel14/repair_rtl.patch``
+after the 1.4 RTL patch, and the six repair cases of the 1.5 bench after the
+1.4 bench patch (``rel14/repair_tb.patch``). The device hold's round robin and
+the stage-4 pause are those of 1.5 on 1.4's ten entries and three-entry
+queues, where both paths pass over a bank that may pause after the oldest
+host access. The take rule stays 1.4's, because neither path may hold more
+than two of a bank's three entries, so a device stream into one bank never
+shuts the host path out (the host headers of ``bank_stream`` leave within 8
+cycles on the candidate before the repairs too, while its device reads wait
+in the device hold without bound). Without the repairs, ``+test=reset_reg``
+and every repair case fail on the 1.4 RTL (testbench, Failing runs).
+
+With the repairs the 1.4 bench passes every run (16 of 16, commit 8fed4fd,
+``signoff run signoff/ackee_dir-rel14.toml --only lock,design,bench``):
+host 99.63% and device 99.57% on its workload (before: 99.77% and 99.57%),
+latency 7 cycles. ``make throughput`` passes: host 99.667% and device 99.677%
+on average over 24 seeds, the lowest windows 99.40% and 99.40% (before:
+99.690%, 99.688%, 99.37% and 99.33%).
+
 Layout
 ------
+
+The layout figures below are of the candidate before the repairs, and no
+layout of the repaired candidate was made. Its synthesis for 832 ps
+(``make rel14-synth`` at commit 8fed4fd) gives 89,807 cells, 19,433 of them
+registers, and misses the clock by 60 ps by the synthesis estimate of the
+layout.
 
 The layout is the 1.3 flow in variant ``rel14`` without 1.3's root buffer
 (run record Release 1.4 layout attempts). Figures of layout 6 (commit
@@ -118,8 +147,9 @@ Open
 * Sign-off's mutant check on 1.4 passes its score (``make rel14-function``)
   but leaves two survivors in ``bank_dispatch``: mutant 25 (bank 11 always
   counted as preferred for the host pick) and mutant 92 (a free queue entry
-  marked caught). Each needs a test of the specified behaviour. The directed
-  tests of the review's failing cases (DR-50, DR-51) are not written yet.
+  marked caught). Each needs a test of the specified behaviour. DR-50 is
+  covered by the 1.5 case ``bank_stream``; no directed test of DR-51 is
+  written yet.
 * The lap bound of the stage-2 pick is weaker than the plan states: the
   device pointer wraps from bank 15 to 0 and starts a new lap, so with host
   and device accesses to one bank stepping up from bank 1 to 15 and a device
