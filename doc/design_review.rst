@@ -541,7 +541,8 @@ the reviewer's findings were serious.
      - Neither path holds more than two of a bank's three entries, and the
        host takes a single free entry when the device access of the cycle
        may not enter.
-     - open: no directed test yet (the reviewer's model case only)
+     - ``test=bank_stream`` on the 1.4 bench (host headers leave within 8
+       cycles)
    * - DR-51
      - With the strict preferences, host and device accesses to one bank in
        each cycle, stepping through banks 1 to 15, keep a preferred bank in
@@ -600,3 +601,99 @@ the reviewer's findings were serious.
      - The trials are in a run record. The model update is not done and is
        listed as open.
      - run record Release 1.4 trials
+
+Review of release 1.5
+---------------------
+
+The repairs of release 1.5 (Plan, Release 1.5) were reviewed after their RTL
+and the bench cases were written, from the requirements, the plan and the
+interface specification alone, by a reviewer who had no part in them. Where
+the plan's text was wrong but the RTL was not, the fix is the text, and the
+row names the check that covers the RTL. Probe runs are scratch cases of the
+bench on the 1.5 RTL that were run once and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-59
+     - As written, the pause held the access issued a cycle after the
+       writing one. Then the access issued two cycles after it reads the
+       macro in the cycle of the write.
+     - serious (text)
+     - Text corrected: the access issued two cycles after the writing one
+       waits at stage 3, as the RTL does, and the one right behind takes the
+       written row.
+     - ``a_port`` assertion of the bank in every bench run
+   * - DR-60
+     - As written, the pause was registered at the bank and again at stage
+       2, so stage 2 would learn of it a cycle late, and two accesses of one
+       path would meet at stage 4.
+     - serious (text)
+     - Text corrected: stage 2 registers the bank's pause once, from the
+       bank's stage-4 compare, and blocks the path in the same cycle as the
+       bank's stage 3 waits. The 1.5 layout meets 832 ps with that path.
+     - ``a_blocked`` and ``a_reserved`` assertions in every bench run; 1.5
+       sign-off slack
+   * - DR-61
+     - A recall raised by an access that reserved nothing (a device read
+       that recalls, a read held for want of an entry) would miss an access
+       issued in the cycle before the catch cycle.
+     - serious (text)
+     - Every access that writes or raises a barrier pauses the bank, and a
+       waiting stage-3 access is compared with each new barrier, as the RTL
+       does. Plan text corrected (Recall creation and catching).
+     - ``a_pause`` assertion; a probe of a release, a recalling device read
+       and a lookup of the recalled line in one bank, 80 alignments, passed
+   * - DR-62
+     - A device read that arrives during the host replays waits behind every
+       held host header, and so for the recalls that they make, for example
+       three taking reads of alternating heads: more than the two recalls
+       that the specification promised.
+     - serious
+     - The specification now bounds only a device read held on a recall by
+       two recalls, and says that one arriving during the host replays waits
+       for the recalls that the held host headers make.
+     - specification text; no case of the bench
+   * - DR-63
+     - The host release lasts while any host header is held on the entry,
+       so a stream of new headers to the line that are held on it could keep
+       a device read from its replay without bound.
+     - serious
+     - Not reproduced: with 400 cycles of MemSpecRd to the line from all
+       heads during the replays, a device read arriving 6 and 20 cycles
+       after the BIRspI was granted 26 and 71 cycles after it (1.1: 16 and
+       30). A bound of the host release, for example to the headers held
+       when it begins, is not designed.
+     - open: a probe only; no bound proved
+   * - DR-64
+     - Two or more host headers in a row to a bank that a device stream
+       fills: the k-th leaves 8 + k cycles after its transfer, not within 9.
+     - minor
+     - The specification states 8 + k.
+     - probe of 4 and 6 headers in a row (8 to 11 cycles)
+   * - DR-65
+     - ``PARAMS[23:16]`` was stated as 10 for every release from 1.4.
+     - minor
+     - Stated per release: 10 in 1.4, 8 in the others.
+     - ``test=registers``
+   * - DR-66
+     - After ``rst_reg_n`` alone, a write of ``CTRL`` that only sets another
+       field writes ``SLICE_ID`` 0, which the core then takes with recalls
+       open.
+     - minor
+     - The specification says that the first write of ``CTRL`` after the
+       reset must carry the slice number in service.
+     - specification text
+   * - DR-67
+     - A read whose tag matches an owned entry with bad parity pauses its
+       bank, although the entry counts as unowned.
+     - minor
+     - Stated in the specification as an exception to one bank cycle.
+     - specification text
+

@@ -450,14 +450,16 @@ the line, if any, has completed.
 
 When the BIRspI comes, the device reads held on ``X`` are looked up again
 first, then the held host headers, in the order in which they arrived. Because
-the device reads go first, a device read waits for at most two recalls of its
-line. A new request to ``X`` that arrives while the held ones are being replayed
+the device reads go first, a device read that is held on a recall waits for at
+most two recalls of its line. A new request to ``X`` that arrives while the held ones are being replayed
 joins behind them. It may or may not wait in the hold queue, and its ``replay``
 bit says which. A device read of ``X`` that reaches the recall check while the
 held device reads are still passing it may go with them, ahead of the held host
 headers (with one held device read, a read that transfers up to 2 cycles after
 the BIRspI). One that arrives once the held host headers have begun to be
-looked up again waits until all of them have been. A request
+looked up again waits until all of them have been, and so also for the recalls
+of ``X`` that they make (in releases 1.0 to 1.3 it can go ahead of them). A
+request
 that is looked up again waits only for recalls of ``X`` that are still
 outstanding, and not for another completed recall of ``X`` whose held requests
 are still being looked up again.
@@ -510,7 +512,10 @@ is therefore granted one read a cycle, each 7 cycles after its transfer. When
 host headers and device reads wait for the same bank, they take its queue
 entries in turn. While device reads stream into one bank, a host header to
 that bank leaves within 9 cycles of its transfer, and so do the host headers
-behind it to other banks. Releases 1.0 to 1.3 hold a bank two cycles for every
+behind it to other banks. The k-th of several host headers in a row to that
+bank leaves within 8 + k cycles of its transfer, because the host path gets
+every other entry of the bank. A read whose tag matches an owned entry with bad
+parity holds its bank two cycles although the entry counts as unowned. Releases 1.0 to 1.3 hold a bank two cycles for every
 request but a lookup, and let device reads that stream into one bank keep the
 host headers out of it, and with them every host header behind.
 
@@ -644,7 +649,7 @@ bits wide.
      - RO
      -
      - ``[7:0]`` RECALL_DEPTH, ``[15:8]`` hold queue entries (16), ``[23:16]``
-       device hold entries (10; 8 before release 1.4), ``[31:24]`` snoop
+       device hold entries (10 in release 1.4, 8 in the others), ``[31:24]`` snoop
        credits a head (4)
    * - ``0x0008``
      - ``CTRL``
@@ -868,8 +873,10 @@ copy of the configuration. Once the register block is out of reset, the core
 takes ``PARITY_INJECT`` and ``ERR_CLEAR`` at 0 from the first copy but keeps
 its slice number, because recalls that are open or queued carry it. ``CTRL``
 reads 0, and the core takes a ``SLICE_ID`` again only from a write of ``CTRL``
-made after the release. After ``rst_n`` the core's slice number is 0 until it
-takes a ``SLICE_ID`` that was written since the register block's last reset.
+made after the release. That write must therefore carry the slice number in
+service, also when it is made only to set another field. After ``rst_n`` the
+core's slice number is 0 until it takes a ``SLICE_ID`` that was written since
+the register block's last reset.
 Releases 1.0 to 1.3 take the slice number 0 at the first copy after
 ``rst_reg_n``, so that a recall open across it, or a BISnp queued across it,
 is lost or names another slice's line when ``SLICE_ID`` is not 0.

@@ -69,12 +69,18 @@ port in ``t+3``. A taking read nearly always writes, so it reserves the port in
 ``t+3`` at issue, and ``bank_dispatch`` issues nothing to that bank in
 ``t+2``. Any other access writes only when its tag is owned (a read or a
 release, or a device read whose owner has an offered entry), which stage 4
-knows only from the macro's data. The bank then raises a pause a cycle ahead,
-from the tag compare alone, and the access issued in ``t+1`` waits a cycle at
-stage 3 while the row is written. Stage 2 mirrors the bank's stage 3, and the
-path of the waiting access issues nowhere in that cycle, because the waiting
-access reaches stage 4 a cycle late, where that path's next access would meet
-it. The device path passes over a bank that may pause while it has another
+knows only from the macro's data. At stage 4 in ``t+2`` the bank then raises a
+pause from the tag compare alone, ahead of the parity check, and registers it,
+so that the access issued in ``t+2``, which would read the macro in ``t+3``
+while the row is written, waits a cycle at stage 3. Stage 2 registers the same
+pause straight from the bank, and in ``t+3`` it issues nothing to that bank and
+nothing on the waiting access's path, because the waiting access reaches stage
+4 in ``t+5``, where that path's access issued in ``t+3`` would meet it. The
+access issued in ``t+1`` reads the macro in ``t+2`` and takes the written row
+at ``t+3``, as before. Every access that writes or raises a barrier raises the
+pause (an assertion of the bank checks it), and an access that waits at stage
+3 is compared with the bank's new barrier in every cycle that it waits. The
+device path passes over a bank that may pause while it has another
 candidate. An access that changes nothing therefore holds its bank one cycle,
 and one that changes an owner two. (Releases 1.0 to 1.3 reserve the port for
 every access but a lookup, so a device read of an unowned line also holds its
@@ -118,9 +124,11 @@ bank, and are caught there:
 
 The access issued in the catch cycle is caught at the bank, from the bank's own
 registered barrier, because a compare at the hub would cross the chip twice in
-one cycle. The bank issues nothing in the cycle before, because the
-recall-creating access reserved the port, so no access of the bank slips
-between the compares.
+one cycle. In the cycle before, the bank issues nothing when the
+recall-creating access is a taking read, which reserved the port, and
+otherwise the access issued then waits at stage 3, because the recall-creating
+access paused the bank, and the bank compares it there with the new barrier.
+So no access of the bank slips between the compares.
 
 A host header that is held at stage 4 for want of a recall entry raises the
 same kind of barrier on its own line (a line barrier), linked to its hold
