@@ -2,15 +2,18 @@ Building and checking
 =====================
 
 The slice is built with make from the repository's root, and every output goes
-to ``build/``. The four releases build from one tree. Release 1.0 is the
+to ``build/``. The releases build from one tree. Release 1.0 is the
 main flow from the RTL to GDS, with a post-route ECO stage. Release 1.1 is an
 ECO on the routed database of 1.0 (``eco/``), release 1.2 lays out the
 synthesized 1.1 RTL again in the flow variant ``rel12`` (``flow/rel12/``), and
 release 1.3 synthesizes the 1.1 RTL for 832 ps and lays it out in the variant
 ``rel13`` (``flow/rel13/``, which reuses the 1.2 scripts), with the
 constraints in ``constraints/rel13/``. The 1.4 candidate patches the 1.1 RTL
-and bench again (``rel14/``) and lays the result out in the variant ``rel14``
-with 1.3's constraints.
+and bench again (``rel14/``), then applies the repairs of 1.5 to both, and lays
+the result out in the variant ``rel14`` with 1.3's constraints. Release 1.5
+patches the 1.1 RTL and bench with the six repairs and their cases
+(``rel15/``), synthesizes the result for 832 ps and lays it out in the variant
+``rel15`` with 1.3's constraints.
 The tools that run each step are listed in the tools notes (Steps).
 
 Make redoes a step when the content of a source file that it reads has
@@ -39,7 +42,10 @@ installs the packages it needs first. It runs:
 - the placement of 1.0, which the chain table's bad case reads,
 - the throughput check of 1.4 and its self-test (below),
 - sign-off's lock, design, bench, coverage and mutant checks for release
-  1.4 (``make rel14-function``),
+  1.4 (``make rel14-function``) and for release 1.5 (``make rel15-function``),
+- the 1.5 flow from the synthesis for 832 ps through global placement
+  (``make rel15-ci``), with the equivalence proof, the early run and the
+  floorplan check, and the four-state reset run of the 1.5 RTL,
 - every own check on its bad case.
 
 From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
@@ -141,6 +147,21 @@ Layout and sign-off
        ``signoff/ackee_dir-rel14.toml``, ``make rel14-own-checks``, the timing
        excerpt and the sensor reports
      - not run as a whole
+   * - ``make rel15-sources``, ``make rel15-function``
+     - 1.1's RTL and bench with ``rel15/rtl.patch`` and ``rel15/tb.patch``
+       in ``build/rel15/src``, then lock, design, bench, coverage and
+       mutants of ``signoff/ackee_dir-rel15.toml``
+     - about 8 minutes
+   * - ``make rel15-synth``, ``make rel15-layout``
+     - synthesis of the 1.5 RTL for 832 ps, then the 1.5 flow to GDS
+       (variant ``rel15``, ``flow/rel15/``)
+     - about 2 and 5 minutes at 8 threads
+   * - ``make rel15-signoff``
+     - ``make rel15-layout`` and ``make rel15-references`` (1.3's layout and
+       what 1.3's run needs), then the 1.5 views, the whole run of
+       ``signoff/ackee_dir-rel15.toml``, ``make rel15-own-checks``, the timing
+       excerpt and the sensor reports
+     - the whole run about 41 minutes
    * - ``make rel13-path-skew``, ``make rel14-path-skew``
      - the 20 worst setup paths at the tree stage and after global route,
        with the launch and capture clock arrivals, the skew against the path

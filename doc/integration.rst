@@ -20,6 +20,45 @@ gave SIGNOFF PASS) and from the project's own checks on the same layout. A
 later run replaces them in those places only. Every other figure is a
 requirement or a setting of the constraints and the flow.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.1 function with six repairs (Plan, Release 1.5), laid
+out at 1.2 GHz as a drop-in for 1.3. The die, the ports, the pins, the pin
+order and the register map are 1.3's, and the abstract in
+``views/ackee_dir-rel15/`` equals 1.3's byte for byte. ``make
+rel15-handoff-views`` writes the views to ``build/handoff-rel15``. The figures
+below are from the layout of commit e2e85af and its whole sign-off run with
+``--record``, and from the 1.5 own checks on the same layout; the release notes
+of 1.5 list them all.
+
+For the top level, these things change:
+
+- Firmware: after ``rst_reg_n`` alone, ``CTRL`` reads 0 but the core keeps
+  its slice number, and the first write of ``CTRL`` after the reset must carry
+  the slice number in service (Interface specification, Resets).
+- A request that changes no owner holds its bank one cycle, so a device agent
+  that reads unowned lines of one bank (a 4 KB stride) is granted one read a
+  cycle, and host headers to such a bank are no longer kept out of it.
+- A device read that arrives while a completed recall's held host headers are
+  looked up again waits behind them (Interface specification, Recalls).
+- The timing models, the chain table (``flow/rel15/scan_chains.txt``, 17
+  chains, 1,129 to 1,130 flops on ``clk``) and the power figure are new.
+- The mean insertion at the ``clk`` registers is 321.3, 229.8 and 178.4 ps at
+  SS, TT and FF, 2.2 to 2.7 ps under 1.2's and within the 5 ps that these
+  notes promise, without 1.3's root buffer. Four SRAM and register-file clock
+  pins sit outside the 1.2 clock check's band (release notes of 1.5, Open).
+
+The slices of releases 1.1 to 1.3 keep the six faults that 1.5 repairs: a
+line recalled again while the first recall's held headers replay can hang
+the host path, ``rst_reg_n`` alone sets the core's slice number to 0 (so with
+``SLICE_ID`` 1 to 3 a recall open across it is lost and a queued BISnp names a
+line of slice 0), device reads into one bank stop the host path and can
+starve a read in a high device-hold entry, a device read of an unowned line
+holds its bank two cycles, and a device read arriving 4 cycles after a
+BIRspI can be looked up ahead of the held host header. A top that keeps 1.3
+should avoid ``rst_reg_n`` alone while ``SLICE_ID`` is not 0.
+
 Release 1.4 (candidate)
 -----------------------
 

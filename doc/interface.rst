@@ -515,9 +515,10 @@ that bank leaves within 9 cycles of its transfer, and so do the host headers
 behind it to other banks. The k-th of several host headers in a row to that
 bank leaves within 8 + k cycles of its transfer, because the host path gets
 every other entry of the bank. A read whose tag matches an owned entry with bad
-parity holds its bank two cycles although the entry counts as unowned. Releases 1.0 to 1.3 hold a bank two cycles for every
-request but a lookup, and let device reads that stream into one bank keep the
-host headers out of it, and with them every host header behind.
+parity holds its bank two cycles although the entry counts as unowned.
+Releases 1.0 to 1.3 hold a bank two cycles for every request but a lookup, and
+let device reads that stream into one bank keep the host headers out of it,
+and with them every host header behind.
 
 The sustained workload offers a host header and a device read in every cycle,
 with addresses spread evenly and the DRAM side always ready, and 60% of the
@@ -531,7 +532,8 @@ leaving on the DRAM side and device grants, each counted per cycle of the
 window. A port's ready may still fall for a few cycles while a backlog of
 replays or bank conflicts drains, and no rule above depends on how often it
 does. Releases 1.0 to 1.3 reach about 99.2% (host) and 99.1% (device) on
-average, with windows down to 98.3%.
+average, with windows down to 98.3%, and release 1.5 about 99.5% and 99.1%
+(release notes of 1.5).
 
 Snoops and responses
 --------------------

@@ -1071,10 +1071,12 @@ bank cycle.
 The repairs do not lengthen the recall check, the one-cycle compare of every
 registered request with every recall entry: the replay's term per entry comes
 from a flop and replaces a compare of head and entry numbers. The new pause
-is registered at the bank and again at stage 2, so the macro's data reaches
-no issue decision in the same cycle. The layout is the 1.3 flow in variant
+is registered at the bank and, from the same compare, at stage 2, so the
+macro's data reaches no issue decision in the same cycle. The layout is the 1.3 flow in variant
 ``rel15``, with the threshold-voltage recovery of 1.4, which leaves cells of a
-barred size at their threshold voltage.
+barred size at their threshold voltage, and without 1.3's root buffer: on the
+1.5 netlist the tree reaches the registers 16.9 ps later than 1.2's at SS with
+it and 2.2 ps earlier without it (run record of the 1.5 repairs).
 
 The 1.4 candidate shares the cause of every repair, and its patch series
 carries the same repairs on its own RTL (release notes of 1.4). The protocol

@@ -59,3 +59,9 @@ rel14-layout-3 (ECO stage routes nets that a repair left unwired),2026-12-25,a37
 rel14-trial-ungated (queue payload as enable flops),2026-12-25,e20fd8a work tree with a patched RTL,6_final (tree 1053 buffers; mean insertion +28.9 ps at SS; dropped),3.8,0,6.0,0,0,15812
 rel14-layout-4 (no root buffer),2026-12-25,1cf424f,6_final (mean insertion +10.9 ps at SS; rebuilt as layout 6 with the same figures),16.9,0,5.8,0,0,15599
 rel14-layout-5 (no root buffer; slew aim 50 ps),2026-12-25,a376449 work tree,6_final (mean insertion +21.2 ps at SS; dropped),5.1,0,5.7,0,0,15510
+rel15-layout-0 (1.1 RTL; the rel15 flow variant with the root buffer),2026-12-25,7c746fd,6_final (ECO stage report only),3.6,0,5.8,0,0,
+rel15-layout-1 (repairs before the device path passed over pausing banks),2026-12-26,a261de4 work tree,6_final (ECO stage report only),4.8,0,5.3,0,0,
+rel15-layout-2 (the repairs; root buffer),2026-12-26,01ade0f,6_final (whole sign-off run: goals power 170.55 mW and clock latency 343.0 ps open),3.0,0,5.5,0,0,14748
+rel15-trial-a (no root buffer; 4 threads),2026-12-26,0f9da11 with a scratch variant,6_final (mean insertion -2.2 ps at SS; power 170.59 mW),3.75,0,5.44,0,0,
+rel15-trial-b (no root buffer; 20 ps floor added to the Vt recovery),2026-12-26,0f9da11 with a scratch variant,6_final (power 170.54 mW; dropped for 1.6 ps of setup),2.14,0,5.44,0,0,
+rel15-trial-c (BUFx16f root buffer),2026-12-26,0f9da11 with a scratch variant,6_final (mean insertion +17.5 ps at SS; power 171.33 mW; dropped),15.0,0,5.36,0,0,
