@@ -61,12 +61,12 @@ are in their release notes.
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed (sign-off) | met |
 | Hand-off views | equal to a fresh build; no model reads a violation that flat timing meets | abstract equal to 1.3's; **the SS model reads -0.1 ps of setup at `dram_req_hdr[32]`, flat timing +22.9 ps** | **open** |
 | Equivalence, crossings | proved, clean | layout to synthesis and to the 1.5 RTL; the new configuration bit is covered by the qualified crossing | met |
-| Reset, coverage, mutants | as 1.1 | four-state reset run passed; coverage passed; mutant check passed with 3 survivors, 2 of which have no test (release notes) | met, with open survivors |
+| Reset, coverage, mutants | as 1.1 | four-state reset run passed; coverage passed; mutant check passed, with mutants 7 and 30 surviving without a test (23, which survived the whole run, is killed by `pause_ways`, `make rel15-function` at c4ac882) | met, with open survivors |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the goals power and port skew | open |
 
 ## Closed and open
 
-Release 1.5 (release notes of 1.5; commits 92367fb to da49fc9): closed are
+Release 1.5 (release notes of 1.5; commits 92367fb to c4ac882): closed are
 the six repairs with their bench cases, each seen to fail on the 1.1 RTL and
 to pass on 1.5, the specification's rules for them, the plan section and its
 review (DR-59 to DR-67), the flow variant `rel15`, the layout and its views,
