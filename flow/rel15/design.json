@@ -67,7 +67,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=recall_again,slice_reset,bank_stream,hold_age,bank_rate,replay_join,catch_banks,pause_ways"
+      "+test=recall_again,slice_reset,bank_stream,hold_age,bank_rate,replay_join,catch_banks,pause_ways,release_rate"
     ]
   },
   "spec": "doc/interface.rst",
