@@ -675,8 +675,13 @@ bench on the 1.5 RTL that were run once and are not kept.
      - Two or more host headers in a row to a bank that a device stream
        fills: the k-th leaves 8 + k cycles after its transfer, not within 9.
      - minor
-     - The specification states 8 + k.
-     - probe of 4 and 6 headers in a row (8 to 11 cycles)
+     - The specification states 9 + k and at most 13 for the k-th, 10 for a
+       single header and 13 for the headers behind it to other banks, since
+       the turn may stand against the host path when its first header
+       arrives.
+     - probe of 1 to 5 and of 1 to 11 headers in a row from random heads,
+       each followed by six to other banks, 60,000 groups (the k-th up to
+       10, 11, 12 and 13 cycles, the others up to 13)
    * - DR-65
      - ``PARAMS[23:16]`` was stated as 10 for every release from 1.4.
      - minor

@@ -428,8 +428,16 @@ Allocation
 Each set has four ways. An allocation takes an unowned way when there is one.
 Otherwise it takes a victim among the ways whose owning head has a free recall
 entry, recalls the victim line from its owner, and proceeds (the ``victim`` bit
-is set). When no way qualifies, the request is held until a recall entry of any
-head frees, and is then replayed. The replacement order among the ways is not
+is set). It may instead be held and replayed, with an entry reserved for it, and
+take its victim then, when no qualifying head offers it an entry in the cycle of
+its lookup. A head offers the host headers one free entry a cycle, never one
+that it offered to either path in the cycle before, and a device read that waits
+for one of its entries is served first, so it may have none to offer while it
+has three free entries or fewer. It offers none to other headers while a host
+header waits for one of its entries, and none while recalls from it on both
+paths in the same cycles fill its BISnp staging, which drains one a cycle.
+When no way qualifies, the request is held until a recall entry of any head
+frees, and is then replayed. The replacement order among the ways is not
 specified.
 
 Recalls
@@ -505,17 +513,22 @@ after it transferred (the requirements allow 8), and an uncontended device read
 is granted 7 cycles after it transferred.
 
 A request that changes no owner holds its bank one cycle, so such requests go
-into one bank at one a cycle. A read that takes ownership holds its bank two
+into one bank at one a cycle; a release or releasing write to a line that
+another head owns is one of them. A read that takes ownership holds its bank two
 cycles, and so does a request that finds its line owned and releases, recalls
 or waits on it. A device agent whose reads of unowned lines all go to one bank
 is therefore granted one read a cycle, each 7 cycles after its transfer. When
 host headers and device reads wait for the same bank, they take its queue
 entries in turn. While device reads stream into one bank, a host header to
-that bank leaves within 9 cycles of its transfer, and so do the host headers
-behind it to other banks. The k-th of several host headers in a row to that
-bank leaves within 8 + k cycles of its transfer, because the host path gets
-every other entry of the bank. A read whose tag matches an owned entry with bad
-parity holds its bank two cycles although the entry counts as unowned.
+that bank leaves within 10 cycles of its transfer, and the host headers behind
+it to other banks within 13. The k-th of several host headers in a row to that
+bank leaves within 9 + k cycles of its transfer, and within 13 however many
+come in a row (in release 1.4, whose bank queues hold three entries, within
+7 + 2k and within 15). The turn changes at every contest, so it may stand
+against the host path when its first header arrives, with two device reads
+queued ahead of it. A read, or a release by the head that the entry names,
+whose tag matches an owned entry with bad parity holds its bank two cycles
+although the entry counts as unowned.
 Releases 1.0 to 1.3 hold a bank two cycles for every request but a lookup, and
 let device reads that stream into one bank keep the host headers out of it,
 and with them every host header behind.

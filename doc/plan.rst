@@ -67,12 +67,12 @@ Each bank macro does one read or one write a cycle. An access issued to bank
 macro in ``t+1`` and is at stage 4 in ``t+2``. If it writes, the write uses the
 port in ``t+3``. A taking read nearly always writes, so it reserves the port in
 ``t+3`` at issue, and ``bank_dispatch`` issues nothing to that bank in
-``t+2``. Any other access writes only when its tag is owned (a read or a
-release, or a device read whose owner has an offered entry), which stage 4
-knows only from the macro's data. At stage 4 in ``t+2`` the bank then raises a
-pause from the tag compare alone, ahead of the parity check, and registers it,
-so that the access issued in ``t+2``, which would read the macro in ``t+3``
-while the row is written, waits a cycle at stage 3. Stage 2 registers the same
+``t+2``. Any other access writes only when its tag is owned (a read, a
+release by the owner, or a device read whose owner has an offered entry), which
+stage 4 knows only from the macro's data. At stage 4 in ``t+2`` the bank then
+raises a pause from the tag and head compares alone, ahead of the parity check,
+and registers it, so that the access issued in ``t+2``, which would read the
+macro in ``t+3`` while the row is written, waits a cycle at stage 3. Stage 2 registers the same
 pause straight from the bank, and in ``t+3`` it issues nothing to that bank and
 nothing on the waiting access's path, because the waiting access reaches stage
 4 in ``t+5``, where that path's access issued in ``t+3`` would meet it. The
@@ -1050,11 +1050,12 @@ and each has a bench case that fails on the 1.1 RTL (testbench, cases marked
        new reads keep the low entries busy.
      - ``device_port``
      - The next replay is picked round robin after the last one.
-   * - A device read of an unowned line holds its bank two cycles.
+   * - A device read of an unowned line, and a release or releasing write
+       to a line that another head owns, hold their bank two cycles.
      - ``bank_dispatch``, ``tracker_bank``
      - Only a taking read reserves the write cycle at issue. Other accesses
-       pause the bank from stage 4 when their tag is owned (Bank port and
-       forwarding).
+       pause the bank from stage 4 when their tag is owned, a release only
+       when the requester owns it (Bank port and forwarding).
    * - A device read that transfers 4 cycles after a BIRspI is looked up
        ahead of the held host header.
      - ``recall_table``
