@@ -1073,7 +1073,25 @@ The repairs do not lengthen the recall check, the one-cycle compare of every
 registered request with every recall entry: the replay's term per entry comes
 from a flop and replaces a compare of head and entry numbers. The new pause
 is registered at the bank and, from the same compare, at stage 2, so the
-macro's data reaches no issue decision in the same cycle. The layout is the 1.3 flow in variant
+macro's data reaches no issue decision in the same cycle.
+
+Power
+~~~~~
+
+The repairs' logic and the workload's higher rates cost about 1 mW over 1.3,
+and the goal is 1.2's energy a cycle. Stage 2 gives a bank that has neither a
+queued access nor one at stage 1 its queue's head entry as its issue, which
+does not change while the bank is empty, in place of the host path's stage-1
+access. The stage 3 and stage 4 registers of the fifteen banks that a cycle's
+accesses do not reach then keep their values, where before they copied every
+host access, and the compares behind them stay still. The issue's valid bit
+is unchanged, so the function is. On a trial layout of the 1.5 netlist this
+saved 2.4 mW at SS on the workload window (run record of the 1.5 repairs).
+
+Layout
+~~~~~~
+
+The layout is the 1.3 flow in variant
 ``rel15``, with the threshold-voltage recovery of 1.4, which leaves cells of a
 barred size at their threshold voltage, and without 1.3's root buffer: on the
 1.5 netlist the tree reaches the registers 16.9 ps later than 1.2's at SS with
