@@ -12,7 +12,10 @@ REL15_PERIOD_PS := 832
 REL15_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/$(REL15_VARIANT)
 REL15_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/$(REL15_VARIANT)
 REL15_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/$(REL15_VARIANT)
-REL15_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(REL15_VARIANT)
+# The layout repeats exactly only at a fixed thread count; the 1.5 layout was
+# made at four.
+REL15_THREADS ?= 4
+REL15_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(REL15_VARIANT) FLOW_THREADS=$(REL15_THREADS)
 REL15_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(REL15_NAME)
 REL15_HANDOFF := HANDOFF_DB=$(REL15_RESULTS)/6_final.odb HANDOFF_DEF=$(REL15_RESULTS)/6_final.def \
   HANDOFF_NETLIST=$(REL15_RESULTS)/6_final.v HANDOFF_GDS=$(REL15_RESULTS)/6_final.gds \
