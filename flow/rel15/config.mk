@@ -12,5 +12,9 @@ export POST_GLOBAL_ROUTE_TCL = $(REL14_DIR)/grt_post.tcl
 
 # Clock tree
 # 1.3's, with its root buffer: on the 1.5 netlist the tree's mean insertion at
-# the registers is 3.6 ps under 1.2's at SS with the buffer and 20.3 ps under
-# it without (the 1.5 clock check).
+# the registers is 3.6 ps under 1.2's at SS with 1.3's BUFx6f and 20.3 ps
+# under it without (the 1.5 clock check), and sign-off read a clock latency of
+# 320.9 ps, 1.3 ps under its goal. A BUFx3 of the low threshold voltage drives
+# the root net 5.0 ps slower at SS on that layout (48 ps of slew at the tree's
+# first buffer), between the two bars.
+export CLOCK_ROOT_BUFFER = BUFx3_ASAP7_75t_L
