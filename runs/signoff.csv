@@ -81,16 +81,16 @@ ackee_dir-rel15,bench_host_rate_pct,99.5
 ackee_dir-rel15,bench_latency_cycles,7
 ackee_dir-rel15,bench_window_from_ns,578
 ackee_dir-rel15,bench_window_to_ns,3074
-ackee_dir-rel15,cell_area_um2,14699.2
+ackee_dir-rel15,cell_area_um2,14626.8
 ackee_dir-rel15,core_area_um2,67835
 ackee_dir-rel15,die_area_um2,69490.7
 ackee_dir-rel15,excepted_endpoints,5662
 ackee_dir-rel15,exceptions,25
-ackee_dir-rel15,hold_slack_ns,0.005427
+ackee_dir-rel15,hold_slack_ns,0.005913
 ackee_dir-rel15,max_delays_ns,15.832
 ackee_dir-rel15,period_ns,0.832
-ackee_dir-rel15,power_mw,170.589
-ackee_dir-rel15,setup_slack_ns,0.004089
-ackee_dir-rel15,synth_cells,86751
+ackee_dir-rel15,power_mw,168.506
+ackee_dir-rel15,setup_slack_ns,0.020046
+ackee_dir-rel15,synth_cells,83738
 ackee_dir-rel15,timed_endpoints,78300
-ackee_dir-rel15,wire_length_um,936061
+ackee_dir-rel15,wire_length_um,980225
