@@ -11,9 +11,10 @@ release 1.3 synthesizes the 1.1 RTL for 832 ps and lays it out in the variant
 constraints in ``constraints/rel13/``. The 1.4 candidate patches the 1.1 RTL
 and bench again (``rel14/``), then applies the repairs of 1.5 to both, and lays
 the result out in the variant ``rel14`` with 1.3's constraints. Release 1.5
-patches the 1.1 RTL and bench with the six repairs and their cases
-(``rel15/``), synthesizes the result for 832 ps and lays it out in the variant
-``rel15`` with 1.3's constraints.
+patches the 1.1 RTL and bench with its repairs and their cases (``rel15/``),
+synthesizes the result for 832 ps and lays it out in the variant ``rel15``
+with 1.3's constraints, always at four threads (``REL15_THREADS``), since a
+layout repeats exactly only at a fixed thread count.
 The tools that run each step are listed in the tools notes (Steps).
 
 Make redoes a step when the content of a source file that it reads has
@@ -159,8 +160,8 @@ Layout and sign-off
      - about 8 minutes
    * - ``make rel15-synth``, ``make rel15-layout``
      - synthesis of the 1.5 RTL for 832 ps, then the 1.5 flow to GDS
-       (variant ``rel15``, ``flow/rel15/``)
-     - about 2 and 5 minutes at 8 threads
+       (variant ``rel15``, ``flow/rel15/``) at four threads
+     - about 2 and 10 minutes
    * - ``make rel15-signoff``
      - ``make rel15-layout`` and ``make rel15-references`` (1.3's layout and
        what 1.3's run needs), then the 1.5 views, the whole run of

@@ -28,7 +28,7 @@ out at 1.2 GHz as a drop-in for 1.3. The die, the ports, the pins, the pin
 order and the register map are 1.3's, and the abstract in
 ``views/ackee_dir-rel15/`` equals 1.3's byte for byte. ``make
 rel15-handoff-views`` writes the views to ``build/handoff-rel15``. The figures
-below are from the layout of commit e2e85af and its whole sign-off run with
+below are from the layout of commit fe7806a and its whole sign-off run with
 ``--record``, and from the 1.5 own checks on the same layout; the release notes
 of 1.5 list them all.
 
@@ -39,15 +39,20 @@ For the top level, these things change:
   the slice number in service (Interface specification, Resets).
 - A request that changes no owner holds its bank one cycle, so a device agent
   that reads unowned lines of one bank (a 4 KB stride) is granted one read a
-  cycle, and host headers to such a bank are no longer kept out of it.
+  cycle, host headers to such a bank are no longer kept out of it, and
+  MemClnEvct or releasing writes to lines that another head owns go into one
+  bank at one a cycle.
 - A device read that arrives while a completed recall's held host headers are
   looked up again waits behind them (Interface specification, Recalls).
 - The timing models, the chain table (``flow/rel15/scan_chains.txt``, 17
   chains, 1,129 to 1,130 flops on ``clk``) and the power figure are new.
-- The mean insertion at the ``clk`` registers is 321.3, 229.8 and 178.4 ps at
-  SS, TT and FF, 2.2 to 2.7 ps under 1.2's and within the 5 ps that these
-  notes promise, without 1.3's root buffer. Four SRAM and register-file clock
-  pins sit outside the 1.2 clock check's band (release notes of 1.5, Open).
+- The mean insertion at the ``clk`` registers is 324.4, 231.4 and 178.9 ps at
+  SS, TT and FF, within 2.2 ps of 1.2's and so inside the 5 ps that these
+  notes promise. The ``clk`` pin drives a BUFx3 of low threshold voltage as
+  the root buffer, a smaller load than 1.3's BUFx6f; the timing models carry
+  its capacitance. Bank 5's SRAM clock pin, and at FF four
+  more SRAM and register-file pins, sit outside the 1.2 clock check's band
+  (release notes of 1.5, Open).
 
 The slices of releases 1.1 to 1.3 keep the six faults that 1.5 repairs: a
 line recalled again while the first recall's held headers replay can hang
@@ -55,7 +60,8 @@ the host path, ``rst_reg_n`` alone sets the core's slice number to 0 (so with
 ``SLICE_ID`` 1 to 3 a recall open across it is lost and a queued BISnp names a
 line of slice 0), device reads into one bank stop the host path and can
 starve a read in a high device-hold entry, a device read of an unowned line
-holds its bank two cycles, and a device read arriving 4 cycles after a
+and a release or releasing write to a line that another head owns hold their
+bank two cycles, and a device read arriving 4 cycles after a
 BIRspI can be looked up ahead of the held host header. A top that keeps 1.3
 should avoid ``rst_reg_n`` alone while ``SLICE_ID`` is not 0.
 

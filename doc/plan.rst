@@ -1085,17 +1085,20 @@ does not change while the bank is empty, in place of the host path's stage-1
 access. The stage 3 and stage 4 registers of the fifteen banks that a cycle's
 accesses do not reach then keep their values, where before they copied every
 host access, and the compares behind them stay still. The issue's valid bit
-is unchanged, so the function is. On a trial layout of the 1.5 netlist this
-saved 2.4 mW at SS on the workload window (run record of the 1.5 repairs).
+is unchanged, so the function is. On the 1.5 layouts it saved 2.6 mW at SS on
+the workload window (run record of the 1.5 repairs, second round).
 
 Layout
 ~~~~~~
 
-The layout is the 1.3 flow in variant
-``rel15``, with the threshold-voltage recovery of 1.4, which leaves cells of a
-barred size at their threshold voltage, and without 1.3's root buffer: on the
-1.5 netlist the tree reaches the registers 16.9 ps later than 1.2's at SS with
-it and 2.2 ps earlier without it (run record of the 1.5 repairs).
+The layout is the 1.3 flow in variant ``rel15``, with the threshold-voltage
+recovery of 1.4, which leaves cells of a barred size at their threshold
+voltage, and with 1.3's root buffer: on the 1.5 netlist the tree's mean
+insertion at the registers comes 3.6 ps under 1.2's at SS with it and 20.3 ps
+under without it (run record of the 1.5 repairs, second round). The tree of
+an earlier 1.5 netlist, before the release repair and the empty banks' issue,
+went the other way (16.9 ps over with the buffer, 2.2 ps under without), so
+the choice is made again for each netlist by the 1.5 clock check.
 
 The 1.4 candidate shares the cause of every repair, and its patch series
 carries the same repairs on its own RTL (release notes of 1.4). The protocol

@@ -56,11 +56,13 @@ Repairs of 1.5
 
 The candidate shares the cause of every fault that release 1.5 repairs (Plan,
 Release 1.5), and its sources carry the same repairs: ``rel14/repair_rtl.patch``
-after the 1.4 RTL patch, and the six repair cases of the 1.5 bench after the
-1.4 bench patch (``rel14/repair_tb.patch``). The device hold's round robin and
-the stage-4 pause are those of 1.5 on 1.4's ten entries and three-entry
-queues, where both paths pass over a bank that may pause after the oldest
-host access. The take rule stays 1.4's, because neither path may hold more
+after the 1.4 RTL patch, and the repair cases of the 1.5 bench, with
+``release_rate``, after the 1.4 bench patch (``rel14/repair_tb.patch``). The
+device hold's round robin and the stage-4 pause, which a release raises only
+where the requester owns the line, are those of 1.5 on 1.4's ten entries and
+three-entry queues, where both paths pass over a bank that may pause after the
+oldest host access. 1.5's hold of an empty bank's issue is not in the
+candidate. The take rule stays 1.4's, because neither path may hold more
 than two of a bank's three entries, so a device stream into one bank never
 shuts the host path out (the host headers of ``bank_stream`` leave within 8
 cycles on the candidate before the repairs too, while its device reads wait
@@ -70,7 +72,12 @@ and every repair case fail on the 1.4 RTL (testbench, Failing runs).
 With the repairs the 1.4 bench passes every run (16 of 16, commit 8fed4fd,
 ``signoff run signoff/ackee_dir-rel14.toml --only lock,design,bench``):
 host 99.63% and device 99.57% on its workload (before: 99.77% and 99.57%),
-latency 7 cycles. ``make throughput`` passes: host 99.667% and device 99.677%
+latency 7 cycles. With the release repair (commit e42e525) every run of the
+bench passes again, ``release_rate`` at 1.000 a cycle and the workload
+unchanged, and from a fresh clone of commit 10d5bb4 with an empty HOME ``make
+rel14-function`` passed (mutants 7, 23, 26 and 30 surviving: the 1.4 bench
+has no ``catch_banks`` or ``pause_ways``) and ``make throughput`` read the
+same 99.667% and 99.677%, lowest 99.40% and 99.40%. ``make throughput`` passes: host 99.667% and device 99.677%
 on average over 24 seeds, the lowest windows 99.40% and 99.40% (before:
 99.690%, 99.688%, 99.37% and 99.33%).
 
@@ -145,9 +152,13 @@ Open
 * The pipeline model (``make model``) has not been brought to the new
   stage 2.
 * Sign-off's mutant check on 1.4 passes its score (``make rel14-function``)
-  but leaves two survivors in ``bank_dispatch``: mutant 25 (bank 11 always
-  counted as preferred for the host pick) and mutant 92 (a free queue entry
-  marked caught). Each needs a test of the specified behaviour. DR-50 is
+  but leaves survivors without a test: before the repairs mutants 25 (bank
+  11 always counted as preferred for the host pick) and 92 (a free queue
+  entry marked caught) in ``bank_dispatch``, and on the repaired candidate
+  mutants 7, 23, 26 and 30 (the draw changed with the sources). 7 and 30 also
+  survive on 1.5; 23 is the pause mutant that 1.5's ``pause_ways`` kills, a
+  case that the 1.4 bench does not run. Each needs a test of the specified
+  behaviour. DR-50 is
   covered by the 1.5 case ``bank_stream``; no directed test of DR-51 is
   written yet.
 * The lap bound of the stage-2 pick is weaker than the plan states: the

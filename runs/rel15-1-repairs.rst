@@ -159,6 +159,119 @@ bench on the 1.5 RTL, run once and not kept, gave:
 - 4 and 6 host headers in a row to a bank under a device stream: the k-th
   left 7 + k cycles after its transfer, up to 11.
 
+Releases by another head
+------------------------
+
+A MemClnEvct, or a MemWr or MemWrPtl with meta 0/0, from a head that does not
+own the line changes no owner and writes no row, but the stage-4 pause took
+the release kinds for any owned tag. ``release_rate`` (commit 2a3f96c) sends
+such headers from heads 0, 2 and 3 to eight lines of head 1, one a cycle for
+1,500 cycles of each kind. On the 1.5 RTL before the repair, on the repaired
+1.4 candidate and on 1.1 all three streams left at 0.501 a cycle:
+
+.. code-block:: text
+
+   ERROR 1514656 ns cycle 1820: release rate: 0.501 MemClnEvct a cycle from heads 0, 2 and 3 leave from bank 6, below 0.98
+
+With the release term taken only for ways that the requester owns (commit
+e42e525, in both patch series) all three read 1.000, and every run of both
+benches passes; the workload figures are unchanged (99.50% and 99.13%).
+
+Bounds while device reads stream into one bank
+----------------------------------------------
+
+A probe case of the 1.5 bench, run and not kept: a device read to a new line
+of bank 6 in every cycle; after 100 cycles, groups of k MemSpecRd to new lines
+of bank 6 (k drawn from 1 to 5, or from 1 to 11) and then six to other banks,
+one a cycle, from heads drawn at random; 20 to 40 cycles after the last header
+of a group has left, the next group. Longest time from transfer to leaving
+over 60,000 groups (seeds 1 to 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - 1.5
+     - 1.4 candidate (20,000 groups)
+   * - 1st in a row to bank 6
+     - 10
+     - 9
+   * - 2nd, 3rd
+     - 11, 12
+     - 11, 13
+   * - 4th and later
+     - 13
+     - 15
+   * - behind them, to other banks
+     - 13
+     - 13
+
+With the heads in turn (0, 1, 2, 3) in place of random ones the 1.5 figures
+were 9, 11, 12 and 12, and 11 behind them. The interface specification states these bounds
+(Throughput and latency).
+
+Second round of layouts
+-----------------------
+
+The RTL changed twice after the layout of commit e2e85af: the release repair
+above (commit e42e525) and a cheaper issue for empty banks (commit 7759a08;
+Plan, Release 1.5, Power). Sign-off figures are from ``signoff run ... --only``
+runs on each layout (slack, clocks, power), and for layout 7 from its whole
+run; insertion is the 1.5 clock check's mean at SS, TT and FF against 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - RTL and flow
+     - Setup / hold
+     - Clock latency, port skew
+     - Insertion
+     - Power
+   * - 4
+     - the release repair; no root buffer, 8 threads
+     - +2.26 / +5.31
+     - 330.8 ps, 12.4 ps
+     - not read
+     - 170.79
+   * - 5
+     - and the empty banks' issue; no root buffer, 4 threads (commit e3ea5a6)
+     - +27.2 / +5.1
+     - **309.7 ps**, 9.3 ps
+     - -20.3, -16.7, -14.6
+     - 168.16
+   * - 6
+     - as 5, with 1.3's root buffer (commit b481cc8)
+     - +2.9 / +5.8
+     - **320.9 ps**, 10.1 ps
+     - -3.6, -4.1, -4.2
+     - 167.66
+   * - 7
+     - as 6, with a BUFx3 of low threshold voltage as the root buffer (commit
+       fe7806a)
+     - +20.0 / +5.9
+     - 327.8 ps, 9.1 ps
+     - +0.9, -0.8, -2.2
+     - 168.51
+
+Layout 4 stayed over the power goal by 0.59 mW. In the sign-off power report
+of the layout of commit e2e85af, the flops that no clock gate reaches drew
+18.0 mW of the 19.1 mW of all flops, 10.0 mW of it in the sixteen banks,
+whose stage registers took every host access as their issue, valid or not.
+Holding an empty bank's issue (layout 5) saved 2.6 mW against layout 4. The
+tree of the new netlist without the root buffer came 20 ps under 1.2's, so
+layout 6 puts 1.3's root buffer back. Its mean insertion passed the 1.5 clock
+check, but sign-off's clock latency stayed 1.3 ps under its goal: the two
+measures differ by 1.0 to 6.5 ps from layout to layout (sign-off's own
+extraction and derates against the check's midway arrival). A sweep of the
+root buffer's master on layout 6 at SS, in the clock check's measure, read
+BUFx6f_R 319.9, BUFx3_L 324.9, BUFx8_R 325.8, BUFx4f_R 328.9 and BUFx5_R
+330.8 ps; BUFx3_L, 5.0 ps slower from the cell itself, sits between the two
+bars (BUFx8's step comes from the port's driving cell instead), and layout 7
+uses it. Layouts 5 to 7 are made at four threads, and the committed flow
+repeats each of them DEF for DEF. Layout 7 went through the whole run with
+``--record``, which ended SIGNOFF PASS (release notes of 1.5).
+
 Not checked
 -----------
 

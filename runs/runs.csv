@@ -65,3 +65,7 @@ rel15-layout-2 (the repairs; root buffer),2026-12-26,01ade0f,6_final (whole sign
 rel15-trial-a (no root buffer; 4 threads),2026-12-26,0f9da11 with a scratch variant,6_final (mean insertion -2.2 ps at SS; power 170.59 mW),3.75,0,5.44,0,0,
 rel15-trial-b (no root buffer; 20 ps floor added to the Vt recovery),2026-12-26,0f9da11 with a scratch variant,6_final (power 170.54 mW; dropped for 1.6 ps of setup),2.14,0,5.44,0,0,
 rel15-trial-c (BUFx16f root buffer),2026-12-26,0f9da11 with a scratch variant,6_final (mean insertion +17.5 ps at SS; power 171.33 mW; dropped),15.0,0,5.36,0,0,
+rel15-layout-4 (release repair; no root buffer; 8 threads),2026-12-26,e42e525,6_final (sign-off slack/clocks/power: power 170.79 mW; port skew 12.4 ps; clock latency 330.8 ps),2.26,0,5.31,0,0,
+rel15-layout-5 (empty banks' issue held; no root buffer; 4 threads),2026-12-26,e3ea5a6,6_final (sign-off slack/clocks/power: power 168.16 mW; clock latency 309.7 ps under its goal; dropped),27.2,0,5.1,0,0,
+rel15-layout-6 (1.3's BUFx6f root buffer; 4 threads),2026-12-26,b481cc8,6_final (sign-off slack/clocks/power: power 167.66 mW; clock latency 320.9 ps under its goal; dropped),2.9,0,5.8,0,0,
+rel15-layout-7 (BUFx3_L root buffer; 4 threads),2026-12-26,fe7806a,6_final (whole sign-off run with --record: SIGNOFF PASS; power 168.51 mW; clock latency 327.8 ps; port skew 9.1 ps),20.0,0,5.9,0,0,14627
