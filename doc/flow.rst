@@ -53,12 +53,11 @@ From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
 (10 to 13 minutes before the 1.3 parts, commits 96a3a1d and 3450b79), and
 26.7 minutes at commit 1d3a71a with the 1.4 parts, of which 1.4's bench,
 coverage and mutants take about 7 and the throughput check under a minute.
-At commit da49fc9 it ran 32.9 minutes up to the 1.5 bench, and the 1.5
-parts take about 15 minutes more (``make rel15-function rel15-ci
-rel15-reset-x`` 14.6 minutes at commit 39738ba), so about 48 minutes in all
-on this machine. That is well over
-the 20 minutes that CI should keep to; the 1.2 and 1.3 flows to global
-placement, which the 1.5 flow repeats, are the first candidates to leave it.
+With the 1.5 parts the whole ``.ci/run`` took 40.0 minutes at commit 31ee6fa
+and 50.9 minutes at commit 10d5bb4, each beside a whole sign-off run on this
+machine. That is well over the 20 minutes that CI should keep to; the 1.2 and
+1.3 flows to global placement, which the 1.5 flow repeats, are the first
+candidates to leave it.
 
 Throughput
 ----------
@@ -167,7 +166,7 @@ Layout and sign-off
        what 1.3's run needs), then the 1.5 views, the whole run of
        ``signoff/ackee_dir-rel15.toml``, ``make rel15-own-checks``, the timing
        excerpt and the sensor reports
-     - the whole run about 41 minutes
+     - the whole run about 45 minutes
    * - ``make rel13-path-skew``, ``make rel14-path-skew``
      - the 20 worst setup paths at the tree stage and after global route,
        with the launch and capture clock arrivals, the skew against the path

@@ -269,8 +269,12 @@ BUFx6f_R 319.9, BUFx3_L 324.9, BUFx8_R 325.8, BUFx4f_R 328.9 and BUFx5_R
 330.8 ps; BUFx3_L, 5.0 ps slower from the cell itself, sits between the two
 bars (BUFx8's step comes from the port's driving cell instead), and layout 7
 uses it. Layouts 5 to 7 are made at four threads, and the committed flow
-repeats each of them DEF for DEF. Layout 7 went through the whole run with
-``--record``, which ended SIGNOFF PASS (release notes of 1.5).
+repeats each of them DEF for DEF. A whole run with ``--record`` on layout 6 was stopped
+after 29 minutes, once the trial run's clock latency of that same layout had
+come in under the goal; it wrote no rows. Layout 7 went through the whole run
+with ``--record``, which ended SIGNOFF PASS, and then a run with
+``--release`` (SIGNOFF PASS; sign-off refuses the two flags in one run)
+(release notes of 1.5).
 
 Not checked
 -----------

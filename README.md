@@ -15,7 +15,7 @@ out again as a drop-in for 1.3.
 
 ![Routed slice](doc/ackee_dir.png)
 
-The routed layout of release 1.5 (commit e2e85af, `make rel15-picture`), with
+The routed layout of release 1.5 (commit fe7806a, `make rel15-picture`), with
 cells coloured by unit, clock buffers in black, the pins as ticks along the
 edges and the sensor's 5 um halo dashed.
 
@@ -28,14 +28,15 @@ edges and the sensor's 5 um halo dashed.
 | 1.2 | a new layout of the 1.1 function that drops in for 1.1 and gives back most of the cells and area that hold repair took in 1.0 | SIGNOFF PASS on the layout of commit d504fd2, with `--record` and `--release` | `doc/release-1.2.rst` |
 | 1.3 | the 1.2 GHz speed grade of 1.2: the 1.1 RTL closed at 832 ps, a drop-in for 1.2 | SIGNOFF OPEN on the layout of commit 5d3311c (record in 5f6ea4b): every check and goal passed but one, the bench's device-read rate (98.83%, goal 99%), which stays open | `doc/release-1.3.rst` |
 | 1.4 (candidate) | the successor of 1.3: a change at stage 2 and a 10-entry device hold, so both paths complete at least 99.5% of cycles on average and 99.0% in every window at 1.2 GHz; its sources now carry the 1.5 repairs | not released: the throughput check and bench pass with the repairs; its layout, of the candidate before them, meets the clock but misses its area, power and clock-insertion goals, which stand in `signoff/pending` | `doc/release-1.4.rst` |
-| 1.5 | the 1.1 function with six repairs (a recall hang, the slice number across a register-block reset, two starvations, a bank rate and a replay order), laid out at 1.2 GHz as a drop-in for 1.3 | not signed off: the whole run with `--record` on the layout of commit e2e85af passed 29 checks and failed the goals power (170.59 mW against 170.2) and port skew (17.8 ps against 16.3), which stand in `signoff/pending` with the 1.5 clock check's macro band | `doc/release-1.5.rst` |
+| 1.5 | the 1.1 function with six repairs (a recall hang, the slice number across a register-block reset, two starvations, a bank rate and a replay order), laid out at 1.2 GHz as a drop-in for 1.3 | SIGNOFF PASS on the layout of commit fe7806a, with `--record` (rows in 36d5361) and `--release` | `doc/release-1.5.rst` |
 
 ## Targets of release 1.5
 
 From the whole sign-off run of `signoff/ackee_dir-rel15.toml` with `--record`
-on the layout of commit e2e85af (views of the same commit, rows in commit
-7b7d296) and the 1.5 own checks on it. Excerpts are in
-`runs/signoff/release-1.5_e2e85af.txt`. Setup is timed at SS (0.63 V, 100 C)
+on the layout of commit fe7806a (views of the same commit, rows in commit
+36d5361), the run with `--release` after it, and the 1.5 own checks on the
+layout. Excerpts are in
+`runs/signoff/release-1.5_fe7806a.txt`. Setup is timed at SS (0.63 V, 100 C)
 and hold at SS, TT and FF, with extracted parasitics, 5% OCV, 10% on the
 typical-only SRAMs and the specification's uncertainty. Every figure that
 involves the SRAMs or their power is an estimate. The figures of 1.0 to 1.3
@@ -43,47 +44,47 @@ are in their release notes.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.2 GHz (832 ps) at SS | worst setup slack +4.1 ps (func, SS) | met |
-| Hold | met at every corner | worst +5.4 ps (FF) | met |
+| Core clock | 1.2 GHz (832 ps) at SS | worst setup slack +20.0 ps (func, SS) | met |
+| Hold | met at every corner | worst +5.9 ps (FF) | met |
 | Host and device-read acceptance (sustained workload), latency | at least 99% each; at most 8 cycles | 99.50% host, 99.13% device reads; 7 cycles | met |
-| Repair cases | fail on 1.1, pass on 1.5 | the six faults' cases and `reset_reg` fail on 1.1 and pass on 1.5 (bench 16 of 16) | met |
-| Cells | about 50,000 | 86,751 synthesized; 99,005 placed (goal at most 102,896) | met |
-| Cell area | at most 14,996 um2 (1.3 goal) | 14,699 um2 | met |
+| Repair cases | fail on 1.1, pass on 1.5 | the six faults' cases, `release_rate` and `reset_reg` fail on 1.1 and pass on 1.5 (bench 16 of 16) | met |
+| Cells | about 50,000 | 83,738 synthesized; 98,171 placed (goal at most 102,896) | met |
+| Cell area | at most 14,996 um2 (1.3 goal) | 14,627 um2 | met |
 | Outline | 2:1, frozen with the RTL | 186.401 x 372.802 um, and 1.3's ports, pins, pin order and outline kept (frozen check) | met |
-| Static IR drop, and at the sensor's pins | at most 3% a rail; at most 1% at the sensor | 2.39% (15.0 mV); at the sensor 0.87 mV on VDD, 0.71 mV on VSS (own check) | met |
-| SLVT share, reserved M7 tracks | at most 35% of cells; one in three, no shape | 7.3% by count; 971 tracks, 0 shapes on them | met |
+| Static IR drop, and at the sensor's pins | at most 3% a rail; at most 1% at the sensor | 2.76% (17.4 mV); at the sensor 0.87 mV on VDD, 0.71 mV on VSS (own check) | met |
+| SLVT share, reserved M7 tracks | at most 35% of cells; one in three, no shape | 14.2% by count; 971 tracks, 0 shapes on them | met |
 | Scan | 17 chains shift, balanced | 17 chains (1,129 to 1,130 flops on `clk`, 75 on `clk_reg`) shift and equal the chain table | met |
-| Hold repair cells, every stage | at most 4,000 | 901 | met |
-| Clock latency | 322.2 to 332.2 ps (within 5 ps of 1.2's) | 324.8 ps; mean insertion 2.2 to 2.7 ps under 1.2's at SS, TT and FF | met |
-| Macro clock band | 1.2 clock check | 20 of 24 SRAM and register-file clock pins in the band; banks 4, 5 and snoop queue 2 about 100 ps before the mean at SS | **open** |
-| Port register offset from the mean | at most 16.3 ps | **17.8 ps** | **open** |
-| Power at SS, workload window | at most 170.2 mW (1.2's energy a cycle) | **170.59 mW** | **open** |
+| Hold repair cells, every stage | at most 4,000 | 1,810 | met |
+| Clock latency | 322.2 to 332.2 ps (within 5 ps of 1.2's) | 327.8 ps; mean insertion +0.9, -0.8 and -2.2 ps from 1.2's at SS, TT and FF | met |
+| Macro clock band | 1.2 clock check | 23, 23 and 19 of 24 SRAM and register-file clock pins in the band at SS, TT and FF; bank 5 is 1.9 ps early of it at SS | **open** |
+| Port register offset from the mean | at most 16.3 ps | 9.1 ps | met |
+| Power at SS, workload window | at most 170.2 mW (1.2's energy a cycle) | 168.51 mW | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed (sign-off) | met |
-| Hand-off views | equal to a fresh build; no model reads a violation that flat timing meets | abstract equal to 1.3's; **the SS model reads -0.1 ps of setup at `dram_req_hdr[32]`, flat timing +22.9 ps** | **open** |
+| Hand-off views | equal to a fresh build; no model reads a violation that flat timing meets | abstract equal to 1.3's; the timing models pass the model check at SS, TT and FF | met |
 | Equivalence, crossings | proved, clean | layout to synthesis and to the 1.5 RTL; the new configuration bit is covered by the qualified crossing | met |
-| Reset, coverage, mutants | as 1.1 | four-state reset run passed; coverage passed; mutant check passed, with mutants 7 and 30 surviving without a test (23, which survived the whole run, is killed by `pause_ways`, `make rel15-function` at c4ac882) | met, with open survivors |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the goals power and port skew | open |
+| Reset, coverage, mutants | as 1.1 | four-state reset run passed; coverage passed; mutant check passed, with mutants 7 and 30 surviving without a test | met, with open survivors |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, whole run with `--record` and again with `--release` | met |
 
 ## Closed and open
 
-Release 1.5 (release notes of 1.5; commits 92367fb to c4ac882): closed are
-the six repairs with their bench cases, each seen to fail on the 1.1 RTL and
-to pass on 1.5, the specification's rules for them, the plan section and its
-review (DR-59 to DR-67), the flow variant `rel15`, the layout and its views,
-and the whole sign-off run with `--record`. The bench's device-read rate, open
-on 1.3 at 98.83%, reads 99.13% on 1.5, a draw of the bench's seed (24 seeds
-average 99.06%, release notes of 1.5). Open are the power goal (170.59 mW,
-four layouts between 170.54 and 171.33 mW) and the port skew (17.8 ps without
-1.3's root buffer, which the clock latency needs), both in `signoff/pending`,
-the macro band of the 1.5 clock check, the timing model's false setup
-violation at one DRAM-side output (both own checks, with rows in
-`signoff/pending`), the bound of the host release that the
-review asked for (DR-63, a probe did not reproduce a starvation), two
-surviving mutants without a test, and the pipeline model, which is not
-brought to the repairs. So 1.5 is not signed off. `make signoff` of all
-releases was not run as one target; the 1.5 whole run and own checks ran as
-`make rel15-signoff`'s parts, and 1.0 to 1.3 were rebuilt as their
-references.
+Release 1.5 (release notes of 1.5; commits 92367fb to 6b58f46, with the notes
+that follow): closed are the six repairs with their bench cases, each seen to
+fail on the 1.1 RTL and to pass on 1.5, among them the release by another
+head that held its bank two cycles (`release_rate`), the specification's rules
+for them and its bounds while device reads stream into one bank and for an
+allocation held for want of an offered entry, the plan section and its review
+(DR-59 to DR-67), the hold of an empty bank's issue that brings the power
+under its goal, the flow variant `rel15`, the layout and its views, and the
+whole sign-off runs with `--record` and `--release`, both SIGNOFF PASS. The
+bench's device-read rate, open on 1.3 at 98.83%, reads 99.13% on 1.5, a draw
+of the bench's seed (24 seeds average 99.06%, release notes of 1.5). Open are
+the macro band of the 1.5 clock check (an own check, with its row in
+`signoff/pending`), the bound of the host release that the review asked for
+(DR-63, a probe did not reproduce a starvation), two surviving mutants without
+a test, and the pipeline model, which is not brought to the repairs. `make
+signoff` of all releases was not run as one target; the 1.5 whole runs and own
+checks ran as `make rel15-signoff`'s parts, with 1.3's layout, built earlier
+by the same committed flow, as the frozen reference.
 
 The 1.4 candidate's sources carry the same repairs, and its bench (16 of 16)
 and throughput check pass with them; its layout is of the candidate before
