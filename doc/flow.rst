@@ -54,8 +54,8 @@ From a fresh clone with an empty HOME it took 16.5 minutes at commit b416242
 26.7 minutes at commit 1d3a71a with the 1.4 parts, of which 1.4's bench,
 coverage and mutants take about 7 and the throughput check under a minute.
 With the 1.5 parts the whole ``.ci/run`` took 40.0 minutes at commit 31ee6fa
-and 50.9 minutes at commit 10d5bb4, each beside a whole sign-off run on this
-machine. That is well over the 20 minutes that CI should keep to; the 1.2 and
+and 50.9 minutes at commit 10d5bb4, each beside a whole sign-off run, and 39.3
+minutes at commit 8c8453a on this machine. That is well over the 20 minutes that CI should keep to; the 1.2 and
 1.3 flows to global placement, which the 1.5 flow repeats, are the first
 candidates to leave it.
 

@@ -182,7 +182,8 @@ Runs
   root buffer as a BUFx3 of low threshold voltage.
 - CI (``.ci/run`` from a fresh clone with an empty HOME) passed on commit
   31ee6fa, the flow of the layout above, in 40.0 minutes beside the whole
-  run, and on commit 10d5bb4 in 50.9 minutes.
+  run, on commit 10d5bb4 in 50.9 minutes, and on commit 8c8453a, with these
+  notes and the run's records, in 39.3 minutes.
 
 Open
 ----
